@@ -9,7 +9,7 @@ SIGNOFF_OUT := build/signoff
 include flow/flow.mk
 include scripts/own_checks.mk
 
-.PHONY: all ci test model-test cases cases-check unit bench sign-function sign-early signoff clean
+.PHONY: all ci test model-test cases cases-check unit bench sign-function sign-early signoff handoff clean
 
 all: place
 
@@ -50,6 +50,13 @@ sign-early: place
 clean:
 	rm -rf build/*
 
-# The flow stops at placement in CI; routing, GDS and the full sign-off run are not scripted yet.
-signoff:
-	@echo "make signoff: the flow to GDS and the full sign-off run are not scripted yet"; exit 1
+# Full sign-off, outside CI and some hours long: the flow to GDS, the sign-off command on the routed
+# design and our own checks. Every part runs, and the target fails unless the command says SIGNOFF
+# PASS and every own check passes.
+signoff: final
+	mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --record 2>&1 | tee $(SIGNOFF_OUT)/full.log; \
+	grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/full.log || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

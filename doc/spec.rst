@@ -454,10 +454,23 @@ Clock tree
 ==========
 
 The tree is built from the clk pin on the north edge. One register tree serves every flop, and the banks' and
-row copies' clock pins hang on its leaf nets. We disconnect the macro clock pins before the tree is built and
-connect them to the nearest leaf net afterwards, so that the macros are clocked with their flops rather than
-on a separate macro tree that would clock them early and cost hold buffers. Clock wires are estimated on M5,
-and the tree uses LVT buffers.
+row copies' clock pins hang on it. We disconnect the macro clock pins before the tree is built, because the
+tree builder would otherwise put the macros on a separate tree of their own and clock them well apart from
+the flops that talk to them. Once the tree is built, each macro takes its clock from the net that feeds the
+clock gate of its input registers (or their leaf net, where those registers are not gated). The macro then
+clocks a little before its input registers, which meets its hold window without delay buffers. Clock wires
+are routed on M5 to M7, the layers that the tree's wire estimate assumes, and the tree uses LVT buffers.
+
+The clock mux's test input is a sink of clk as far as the tree builder can tell. Left on the tree, it was
+delayed by a chain of 16 buffers to the latency of the whole tree, and in the test modes the register port
+then clocked 345 ps after the core at the fast corner (run r08). We take that pin off the tree too and connect it afterwards to
+the ungated clk tree net at which the register port, one mux and its own small tree later, lands nearest the
+core's mean arrival.
+
+The tree stage repairs setup and hold with the func constraints. The paths between the register port and
+the core are timed for hold only in shift and capture, where both domains run on clk, so each test mode then
+gets a hold repair of its own on the clock-tree database, in a session with that mode's constraints
+(``flow/test_hold.tcl``).
 
 The targets are 60 ps of slew at every clock pin at the typical corner, an insertion delay of about 300 ps
 (planned), and the registers on port paths within 30 ps of their mean arrival, since the port budgets are

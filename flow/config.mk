@@ -74,4 +74,9 @@ export HOLD_SLACK_MARGIN = 0
 export SETUP_SLACK_MARGIN = 0
 
 # routing and finishing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+# ASAP7's technology has no antenna rules and the platform no diode cell. The repair finds nothing
+# and took half an hour of the global-route stage in r07.
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export SKIP_REPORT_METRICS = 1

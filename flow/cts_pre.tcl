@@ -24,3 +24,15 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 930 "[llength $::macro_clock_pins] macro clock pins held back from the tree"
+
+# The clock mux's test input is a sink of clk to the tree builder, which delays it to match the
+# whole tree (20 delay buffers in r06), so that in test mode the register port clocked 340 ps
+# after the core. We take the pin off too and hang it on the tree once it is built.
+set mux_inst [$block findInst u_reg_clock_mux.u_select]
+if {$mux_inst eq "NULL"} {
+  utl::error FLW 933 "clock mux u_reg_clock_mux.u_select not found"
+}
+set mux_test_pin [$mux_inst findITerm A1]
+set ::mux_test_net [[$mux_test_pin getNet] getName]
+$mux_test_pin disconnect
+utl::info FLW 934 "clock mux test input taken off $::mux_test_net"

@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8 \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place flow-check floorplan-bad
+.PHONY: synth floorplan place cts route final handoff flow-check floorplan-bad
 
 synth:
 	$(ORFS) synth
@@ -25,6 +25,40 @@ floorplan:
 
 place:
 	$(ORFS) place
+
+# The clock tree, then hold in each test mode in a session of its own (flow/test_hold.tcl), once for
+# each new tree. The run target does not return the script's status, so the log is read.
+cts: place
+	$(ORFS) cts
+	if [ ! -e $(FLOW_RESULTS)/4_cts.test_hold ] || [ $(FLOW_RESULTS)/4_1_cts.odb -nt $(FLOW_RESULTS)/4_cts.test_hold ]; then \
+		for mode in capture shift; do \
+			TEST_HOLD_MODE=$$mode $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/test_hold.tcl RUN_LOG_NAME_STEM=4_2_test_hold_$$mode; \
+			grep -q "FLW-0938" $(FLOW_LOGS)/4_2_test_hold_$$mode.log || exit 1; \
+		done; \
+		touch $(FLOW_RESULTS)/4_cts.test_hold; \
+	fi
+
+route: cts
+	$(ORFS) route
+
+# fill, extraction, final report and GDS
+final: route
+	$(ORFS) finish
+
+# Views for chip integration: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and the
+# pass-through pin order. The SPEF is the single extraction corner of the final report.
+HANDOFF_DIR ?= $(FLOW_ROOT)/build/handoff
+handoff: final
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	for corner in tt ss ff; do \
+		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff.tcl \
+			RUN_LOG_NAME_STEM=handoff_$$corner > /dev/null 2>&1; \
+		grep -q "^handoff: $$corner written" $(FLOW_LOGS)/handoff_$$corner.log || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/tenon_cwf.gds
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/tenon_cwf.spef
+	cp $(FLOW_RESULTS)/tenon_cwf.pin_order $(HANDOFF_DIR)/tenon_cwf.pin_order
+	ls -l $(HANDOFF_DIR)
 
 # any other ORFS target, such as orfs-do-3_3_place_gp
 orfs-%:

@@ -13,10 +13,10 @@ OWN_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 CLOCK_INSERTION_LIMIT_PS ?= 400
 CLOCK_SKEW_LIMIT_PS ?= 50
 
-.PHONY: own-checks own-scan own-reset own-vt own-pins own-clocks
+.PHONY: own-checks own-scan own-reset own-vt own-pins own-clocks own-floorplan
 .PHONY: own-faults own-scan-broken own-reset-enable-x own-vt-low own-pins-swapped
 
-own-checks: own-scan own-reset own-vt own-pins own-clocks
+own-checks: own-scan own-reset own-vt own-pins own-clocks own-floorplan
 
 own-scan:
 	scripts/scan_shift.sh --odb $(OWN_ODB) --work $(OWN_WORK)/scan
@@ -29,6 +29,13 @@ own-vt:
 
 own-pins:
 	CHECK_DB=$(OWN_ODB) $(OWN_OPENROAD) scripts/check_pins.tcl
+
+# utilization, outline, keep-outs, pins, chains and layers on the final layout
+own-floorplan:
+	FLOORPLAN_DB=$(abspath $(OWN_ODB)) $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_floorplan.tcl \
+		RUN_LOG_NAME_STEM=own_floorplan > /dev/null 2>&1
+	grep '^check_floorplan:' $(FLOW_LOGS)/own_floorplan.log
+	grep -q '^check_floorplan: 0 problems' $(FLOW_LOGS)/own_floorplan.log
 
 # One session for each mode and corner. The flow's own environment gives the Liberty files of each
 # corner, and the log is read because the flow's run target does not return the script's status.

@@ -3,10 +3,14 @@ include = "signoff/tenon_cwf.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's results; -D results=FOLDER judges another run's
+[vars]
+results = "build/flow/results/asap7/tenon_cwf/base"
+
 [files]
-synth = "build/flow/results/asap7/tenon_cwf/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/tenon_cwf/base/6_final.odb"
-gds = "build/flow/results/asap7/tenon_cwf/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # modes
 [[mode]]
@@ -43,3 +47,28 @@ name = ["clk"]
 modes = ["capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# register crossing: four-phase handshake with held data
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.xfer_req", "u_cfg_core.xfer_ack"]
+reason = "request and acknowledge of the four-phase handshake, each through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.xfer_write", "u_reg_port.xfer_addr", "u_reg_port.xfer_wdata", "u_cfg_core.xfer_rdata"]
+reason = "held while the handshake is busy; read only after the synchronized request or acknowledge"
+
+# resets: asserted asynchronously, released through reset_sync
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset goes only into its domain's reset_sync"
+
+# In the test modes reset_sync is bypassed, so the reset ports reach the logic directly.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift", "capture"]
+reason = "test mode bypasses the reset synchronizers; the tester holds the resets static while clocking"
