@@ -1,4 +1,14 @@
-# Before the clock tree: clock wire estimate on M5, and the macros' clock pins taken off clk
+# Before the clock tree: scan_en buffered, clock wire estimate on M5, and the macros' and the clock
+# mux's clock pins taken off clk
+
+# scan_en is held at 0 by case analysis in func, and the resizer skips a constant net, so its
+# 10,088 scan flop loads would stay on the input port's net. We free it for one repair, which
+# buffers it to the SDC's fanout limit like any other net. It takes about 11 minutes.
+set_dont_use $::env(DONT_USE_CELLS)
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -verbose
+set_case_analysis 0 [get_ports scan_en]
 
 # The platform estimates clock wires at 51 ohm/um. The tree routes on M5 and above (19 ohm/um).
 set_wire_rc -clock -layer M5
