@@ -10,7 +10,8 @@ timing are in *Tenon-CWF interface*, and the floorplan in *Tenon-CWF specificati
 Views
 =====
 
-The Makefile builds every view from a clean checkout. None of them is kept in the repository.
+``make handoff`` builds every view from a clean checkout into ``build/handoff``. None of them is kept in the
+repository.
 
 =======================  =====================================================================
 view                     contents
@@ -22,7 +23,8 @@ Liberty                  timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) 
                          FF (0.77 V, 0 C), each written in a session with that corner alone
 netlist                  the final Verilog netlist, scan stitched
 SDC                      one file per mode: func, shift, capture
-SPEF                     extracted parasitics, one file per corner
+SPEF                     extracted parasitics, one file, since the kit's extraction rules
+                         have one corner
 pin-order file           layer and height of every pass-through bit, pt_in and pt_out
                          side by side
 =======================  =====================================================================

@@ -322,6 +322,11 @@ fill window and controller about 800, the rest about 300). The lane's lookup sta
 and run r05 has 10,005 scan flops, so a chain is 1,250 or 1,251 flops long and a load takes 12.5 us at
 100 MHz. A simulation of the scan netlist shifts a pattern through every chain.
 
+scan_en reaches every scan flop's SE pin, 10,088 loads. The func constraints hold it at 0, and the resizer
+leaves a constant net alone, so the flow frees it for one repair just before the clock tree and buffers it to
+the fanout limit of 24 like any other net. Every mode holds scan_en constant, so the delay of its tree is
+timed in none of them. The tester changes it between shift and capture cycles of 10 ns.
+
 
 Floorplan
 =========
@@ -463,9 +468,9 @@ are routed on M5 to M7, the layers that the tree's wire estimate assumes, and th
 
 The clock mux's test input is a sink of clk as far as the tree builder can tell. Left on the tree, it was
 delayed by a chain of 16 buffers to the latency of the whole tree, and in the test modes the register port
-then clocked 345 ps after the core at the fast corner (run r08). We take that pin off the tree too and connect it afterwards to
-the ungated clk tree net at which the register port, one mux and its own small tree later, lands nearest the
-core's mean arrival.
+then clocked 345 ps after the core at the fast corner (run r08). We take that pin off the tree too and connect
+it afterwards to the ungated clk tree net at which the register port, one mux and its own small tree later,
+lands nearest the core's mean arrival.
 
 The tree stage repairs setup and hold with the func constraints. The paths between the register port and
 the core are timed for hold only in shift and capture, where both domains run on clk, so each test mode then

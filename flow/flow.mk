@@ -45,15 +45,17 @@ route: cts
 final: route
 	$(ORFS) finish
 
-# Views for chip integration: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and the
-# pass-through pin order. The SPEF is the single extraction corner of the final report.
+# Views for chip integration: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each
+# mode and the pass-through pin order. The SPEF is the final report's, since the kit's extraction rules
+# have one corner.
 HANDOFF_DIR ?= $(FLOW_ROOT)/build/handoff
 handoff: final
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	for corner in tt ss ff; do \
-		HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff.tcl \
-			RUN_LOG_NAME_STEM=handoff_$$corner > /dev/null 2>&1; \
-		grep -q "^handoff: $$corner written" $(FLOW_LOGS)/handoff_$$corner.log || exit 1; \
+	for session in "tt func" "ss func" "ff func" "tt shift" "tt capture"; do \
+		set -- $$session; \
+		HANDOFF_CORNER=$$1 HANDOFF_MODE=$$2 HANDOFF_DIR=$(HANDOFF_DIR) $(ORFS) run \
+			RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$1_$$2 > /dev/null 2>&1; \
+		grep -q "^handoff: $$1 $$2 written" $(FLOW_LOGS)/handoff_$$1_$$2.log || exit 1; \
 	done
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/tenon_cwf.gds
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/tenon_cwf.spef
