@@ -71,8 +71,8 @@ Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwis
      - medium
      - Every gate whose flops have a reset is held open while its domain is in reset.
      - four-state reset simulation of the synthesized netlist (no gated clock unknown after the first reset
-       cycle, run and passing); gate-level bench runs from random starts belong to the full sign-off, which
-       has not run yet
+       cycle, run and passing); every bench run on the synthesized and the final netlist from three random
+       starts and from all ones (sign-off's gatesim, run r10, passing)
    * - R6
      - With one or two passes the fill finishes before the next buffer is loaded. If the last center row
        waits for the next tile's first-row read, the last 32 beats are held for hundreds of cycles, and the
@@ -133,8 +133,9 @@ Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwis
      - A capture mode is added to the constraints and to sign-off, with the crossing timed as a synchronous
        path at 100 MHz.
      - capture (register port on clk, synchronizers bypassed, tiles and resets); ``signoff --early`` judges
-       the capture constraints in CI; timing in capture at the slow and fast corners waits for the full
-       sign-off, which has not run yet
+       the capture constraints in CI; the full sign-off times capture at SS, TT and FF (runs r10 and r11).
+       The first routed tree clocked the register port 345 ps late in capture (run r08), fixed by the clock
+       mux tap and a hold repair in each test mode (runs r09, r10)
    * - R14
      - The fill side releases its buffer at the start of the last center row of the last pass. The warp side
        can then accept the next tile's first luma beat into that buffer and overwrite its tile set while the

@@ -11,6 +11,9 @@ The ports, registers, latencies and the outcome of every collision are specified
 This document explains how the block works and derives its sizes, floorplan, clocking and power grid. Values
 marked *planned* rest on estimates and are replaced by measured ones as the implementation proceeds.
 
+The RTL is frozen at commit 83f76b7. From then on a change to it needs a reason from a report, a review or a
+failing test, and this document changes with it.
+
 
 Design
 ======

@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8 \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts route final handoff flow-check floorplan-bad
+.PHONY: synth floorplan place cts route final eco handoff flow-check floorplan-bad
 
 synth:
 	$(ORFS) synth
@@ -44,6 +44,26 @@ route: cts
 # fill, extraction, final report and GDS
 final: route
 	$(ORFS) finish
+
+# ECO on the routed database (flow/eco.tcl) as a variant of its own, then the final report and GDS of
+# that variant. The ECO's results are the ones signed off.
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/tenon_cwf/eco
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/tenon_cwf/eco
+ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco NUM_CORES=8 \
+	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+eco: final
+	if [ ! -e $(ECO_RESULTS)/6_final.gds ] || [ $(FLOW_RESULTS)/6_final.odb -nt $(ECO_RESULTS)/6_final.gds ]; then \
+		mkdir -p $(ECO_RESULTS) $(ECO_LOGS) && \
+		ECO_SOURCE=$(FLOW_RESULTS) $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+		grep -q "FLW-0943" $(ECO_LOGS)/6_0_eco.log && \
+		cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
+		cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+		cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/tenon_cwf.pin_order $(FLOW_RESULTS)/tenon_cwf.scan_chains $(ECO_RESULTS)/ && \
+		$(ORFS_ECO) do-6_report do-6_final.sdc do-gds || exit 1; \
+	fi
 
 # Views for chip integration: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each
 # mode and the pass-through pin order. The SPEF is the final report's, since the kit's extraction rules

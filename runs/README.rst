@@ -14,6 +14,15 @@ r04   3680ebe   2       detailed place     -188.5    -4486.6     n/a     n/a    
 r05   83f76b7   2       detailed place     +37.6     0.0         n/a     n/a       n/a    24,240
 r06   83f76b7   2       clock tree         +2.8      0.0         0.0     n/a       n/a    24,240
 r07   83f76b7   2       global route       +0.9      0.0         0.0     0         n/a    24,240
+r08   83f76b7   2       detailed route     +0.9      0.0         0.0     0         n/a    24,240
+                        (stopped)
+r09   d82ace2   2       detailed route     +3.9      0.0         0.0     0         n/a    24,240
+                        (stopped)
+r10   f7c64ba   2       sign-off           +8.5      0.0         -8.6    0         1      24,240
 ====  ========  ======  =================  ========  ==========  ======  ========  =====  ============
+
+From r10 on the figures are sign-off's, on extracted parasitics; before that they are the flow's own view.
+r11, the ECO stage on r10's routed database, has a record of its own; its sign-off run had not finished when
+this table was last written.
 
 Each run in the table has a short record beside it, named after the run.

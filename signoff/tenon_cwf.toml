@@ -5,7 +5,7 @@ patience = 4
 
 # the flow's results; -D results=FOLDER judges another run's
 [vars]
-results = "build/flow/results/asap7/tenon_cwf/base"
+results = "build/flow/results/asap7/tenon_cwf/eco"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -33,6 +33,17 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.v"]
+
+# register port bits that no register uses
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[14]", "reg_wdata[15]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a field in bits 15:14 or 31:30 of the write data"
+
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[31]"]
+reason = "no register has a field in bit 31, so every read returns 0 there"
 
 # scan is stitched by the flow after placement
 [[inserted]]
