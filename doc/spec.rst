@@ -457,6 +457,14 @@ power figure replaces it. The total of 47 mW is 67 mA per rail. We share the 14 
 M8/M9 mesh, 6 mV in the M5 to M7 straps and 5 mV in the vias and followpins (planned). The drop is computed
 with the supply fed at the block's pins on M9. The chip's own grid above the block adds its drop to this.
 
+The first routed layout (run r10) does not meet this. On the bench workload the block draws 87.7 mW, of which
+the analysis gives the macros 60.7 mW, because sign-off adds the 3 mW and 1.5 mW above to the power that the
+macros' own timing views already state (2.8 mW per bank and 5.5 mW per row copy). The logic draws 27 mW. The
+drop is 53.8 mV (7.7%) on VDD at a row copy and up to 29 mV (4.2%) at standard cells in the middle of the die,
+against about 8 mV at the edges, so the straps and vias between M2 and M8 over the bank row and the south band
+are too sparse for the current there. The grid is to be rebuilt with more M5 to M7 straps over the middle of
+the die and over the row copies.
+
 
 Clock tree
 ==========
