@@ -53,7 +53,7 @@ clean:
 # Full sign-off, outside CI and some hours long: the flow to GDS, the sign-off command on the routed
 # design and our own checks. Every part runs, and the target fails unless the command says SIGNOFF
 # PASS and every own check passes.
-signoff: eco
+signoff: final
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record 2>&1 | tee $(SIGNOFF_OUT)/full.log; \

@@ -157,6 +157,8 @@ close $listing
 utl::info FLW 942 "$twins clock buffers split, $touched nets to route again"
 global_route -end_incremental
 
+# saved ahead of routing, which can stop on a pin that it no longer reaches (DRT-1231 in r11)
+write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect

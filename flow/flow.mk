@@ -46,7 +46,8 @@ final: route
 	$(ORFS) finish
 
 # ECO on the routed database (flow/eco.tcl) as a variant of its own, then the final report and GDS of
-# that variant. The ECO's results are the ones signed off.
+# that variant. Its detailed routing stopped with DRT-1231 in r11, so make signoff still judges the flow's
+# own results.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/tenon_cwf/eco
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/tenon_cwf/eco
 ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \

@@ -19,10 +19,9 @@ r08   83f76b7   2       detailed route     +0.9      0.0         0.0     0      
 r09   d82ace2   2       detailed route     +3.9      0.0         0.0     0         n/a    24,240
                         (stopped)
 r10   f7c64ba   2       sign-off           +8.5      0.0         -8.6    0         1      24,240
+r11   2618578   2       ECO route failed   n/a       n/a         n/a     n/a       n/a    24,240
 ====  ========  ======  =================  ========  ==========  ======  ========  =====  ============
 
 From r10 on the figures are sign-off's, on extracted parasitics; before that they are the flow's own view.
-r11, the ECO stage on r10's routed database, has a record of its own; its sign-off run had not finished when
-this table was last written.
 
 Each run in the table has a short record beside it, named after the run.

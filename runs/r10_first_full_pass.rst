@@ -70,5 +70,5 @@ The causes, one by one:
   draws 7.0 mW in the analysis against the 1.5 mW that the specification assumes. The standard cells alone
   still see up to 29 mV (4.2%).
 
-The first five are answered by the ECO stage (run r11). The drop needs a denser grid and a new floorplan
+The ECO stage (run r11) is written for the first five; its first run stopped in detailed routing. The drop needs a denser grid and a new floorplan
 stage, which this run did not reach.

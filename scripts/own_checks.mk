@@ -3,8 +3,8 @@
 # make own-vt OWN_ODB=build/flow/results/asap7/tenon_cwf/base/3_place.odb
 
 OWN_WORK ?= build/own
-OWN_ODB ?= $(ECO_RESULTS)/6_final.odb
-OWN_SPEF ?= $(ECO_RESULTS)/6_final.spef
+OWN_ODB ?= $(FLOW_RESULTS)/6_final.odb
+OWN_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 OWN_SYNTH ?= $(FLOW_RESULTS)/1_2_yosys.v
 OWN_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 

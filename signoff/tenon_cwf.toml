@@ -5,7 +5,7 @@ patience = 4
 
 # the flow's results; -D results=FOLDER judges another run's
 [vars]
-results = "build/flow/results/asap7/tenon_cwf/eco"
+results = "build/flow/results/asap7/tenon_cwf/base"
 
 [files]
 synth = "$results/1_2_yosys.v"
