@@ -2,6 +2,8 @@
 # corners loaded, a timing model gets the slow corner's clock-to-output at the fast one too.
 # Environment: HANDOFF_CORNER (ss, tt or ff), HANDOFF_MODE (func, shift or capture), HANDOFF_DIR.
 
+source $::env(SCRIPTS_DIR)/util.tcl
+
 set corner $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
 set libraries [dict get {ss WC_NLDM_LIB_FILES tt TC_NLDM_LIB_FILES ff BC_NLDM_LIB_FILES} $corner]
