@@ -29,7 +29,7 @@ cases:
 cases-check:
 	rm -rf build/cases && mkdir -p build/cases
 	python3 model/gen_cases.py --out build/cases
-	diff -r -x README.rst -x floorplan_bad tests/cases build/cases
+	diff -r -x README.rst -x floorplan_bad -x handoff_bad -x passthrough_detour tests/cases build/cases
 
 # unit benches
 unit:

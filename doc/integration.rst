@@ -4,85 +4,255 @@ Tenon-CWF integration notes
 
 Tenon-CWF is one flat ASAP7 hard macro, ``tenon_cwf``, placed between the stereo rectifier, the mono luma
 source and the luma-chroma fusion stage, with the tone mapper's bus passing through it from west to east.
-These notes list what the chip needs from us and what we need from the chip. Ports, registers and their
-timing are in *Tenon-CWF interface*, and the floorplan in *Tenon-CWF specification*, section Floorplan.
+These notes give the chip team what it needs to place, connect, time and test the block, and what the block
+needs from the chip. Ports, registers and their behavior are specified in *Tenon-CWF interface*, and the
+floorplan is derived in *Tenon-CWF specification*, section Floorplan.
 
-Views
-=====
+Figures marked *run r10* come from the first full pass of the flow and its sign-off, and are replaced by
+those of the final run.
 
-``make handoff`` builds every view from a clean checkout into ``build/handoff``. None of them is kept in the
-repository.
+Outline
+=======
 
-=======================  =====================================================================
-view                     contents
-=======================  =====================================================================
-GDS                      the routed block, macros merged
-LEF                      abstract with signal pins on M4 and M5, power pins on M8 and M9,
-                         obstructions on M1 to M7
-Liberty                  timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
-                         FF (0.77 V, 0 C), each written in a session with that corner alone
-netlist                  the final Verilog netlist, scan stitched
-SDC                      one file per mode: func, shift, capture
-SPEF                     extracted parasitics, one file, since the kit's extraction rules
-                         have one corner
-pin-order file           layer and height of every pass-through bit, pt_in and pt_out
-                         side by side
-=======================  =====================================================================
+=====================  ==============================  ===========================================
+item                   value                           source
+=====================  ==============================  ===========================================
+die                    189.432 x 135.270 um (1.4:1)    LEF ``SIZE``, run r10
+core                   185.112 x 130.950 um            core inset 2.16 um, run r10
+origin                 lower left corner at 0, 0       LEF and GDS
+orientation            R0                              pin edges below
+=====================  ==============================  ===========================================
 
-The Liberty views are written from an SDC without a driving cell on the clock port, so the arcs do not
-include it. The SRAM macros have only a typical timing view, so timing through them rests on that view and
-carries a 10% derate.
+The block must be placed unrotated (R0). Any other orientation moves the stream pins off the north and south
+edges or turns the pass-through bus around.
 
 Pins
 ====
 
-The inputs pix\_, luma\_ and reg\_, together with clk, rst_n, test_mode, scan_en and scan_in, are on the north
-edge. out\_ and scan_out are on the south edge, pt_in\_ on the west edge and pt_out\_ on the east edge. North
-and south pins are on M5, west and east pins on M4. Bit i of pt_in and bit i of pt_out are at the same
-height, from south to north in bit order, so the tone mapper's bus runs straight through. The chip routes the
-bus to the heights in the pin-order file and the other pins to their LEF positions.
+Every signal pin is on the die boundary, 0.024 um wide and 0.084 um deep.
 
-The port budgets give the neighbors at most 450 ps of the period on the stream inputs and 400 ps on the
-stream outputs, 550 ps and 500 ps on the pass-through bus, and 5 ns of the register clock's 10 ns. Every port
-is timed with a BUFx4 driver and a 5 fF load.
+=======  =====  =====  =============================================================================
+edge     layer  pins   ports
+=======  =====  =====  =============================================================================
+north    M5     199    pix\_, luma\_ and reg\_ (with reg_clk and reg_rst_n), clk, rst_n, test_mode,
+                       scan_en, scan_in[7:0]
+south    M5     71     out_valid, out_ready, out_last, out_data[59:0], scan_out[7:0]
+west     M4     288    pt_in_data[255:0], pt_in_side[31:0]
+east     M4     288    pt_out_data[255:0], pt_out_side[31:0]
+=======  =====  =====  =============================================================================
 
-Clocks and resets
-=================
-
-=============  =============================  ============================================================
-port           func                           shift and capture
-=============  =============================  ============================================================
-clk            1.0 GHz                        100 MHz
-reg_clk        100 MHz, asynchronous to clk   not used, the block clocks its register port from clk
-rst_n          active low, any time           driven by the tester, acts at the next clk edge
-reg_rst_n      active low, any time           driven by the tester, acts at the next clk edge
-=============  =============================  ============================================================
-
-Both resets may be asserted asynchronously and are synchronized inside the block, on assertion and release.
-Their clocks must run while they are low, for at least the minimum lengths in *Tenon-CWF interface*, section
-Resets, and at power-up too. The port outputs reach their reset values two or three clock edges after the
-reset input falls, not at once. The two resets are independent and may come in any order.
-
-The block's clock tree has an insertion delay of about 300 ps (planned). The Liberty views include it in
-their arcs, so the chip balances its own tree against those.
-
-Test
-====
-
-The block has eight scan chains, scan_in[7:0] to scan_out[7:0], of about 1,150 flops each (planned). Each scan
-flop inverts, so a chain with an odd number of flops returns its pattern inverted. The flow's scan report
-gives each chain's length. Shift with test_mode = 1 and scan_en = 1, and capture with test_mode = 1 and
-scan_en = 0, at 100 MHz on clk. In func mode test_mode and scan_en must be held at 0. Every clock gate is open
-while scan_en is 1. The flops of the two reset synchronizers are not in the chains.
+The pin placer spreads the north and south groups near the logic that they serve, so their positions come
+from the LEF and change from run to run. The pass-through pins do not move. Their heights are fixed in the
+committed pin-order file (``flow/tenon_cwf.pin_order``, copied into the hand-off), which the flow reads to
+place them and which our checks compare with the layout and the views. Bit i of pt_in and bit i of pt_out
+are at one height, from pt_in_data[0] at 5.676 um to pt_in_side[31] at 129.660 um, 0.432 um (nine M4
+tracks) apart. The neighbors on the west and east edges route their ends of the bus to the same heights, so
+the bus runs straight through. A change to the order or the heights is an edit of that file and must be
+agreed with both neighbors.
 
 Power
 =====
 
-VDD and VSS are pins on the block's M8 and M9 mesh, straps 1.6 um wide with a VDD and VSS pair every 21.6 um
-(planned). The chip feeds them from M9 and above. The block holds its static drop to 2% of the supply (14 mV
-at 0.70 V) at its M9 pins. The chip's drop from the bumps to those pins comes on top and must be budgeted by
-the chip. The block draws about 47 mW at 1 GHz in func mode (planned: 27 mW in the ten SRAM macros and about
-20 mW in the logic, until the workload's power figure replaces it). There is one supply and no power domain.
+VDD and VSS are pins on the block's M8 and M9 mesh. The chip connects to them from M9 and above. There is one
+supply and no power domain.
+
+======  =====  ===========  ==========  ======  ======================================
+pin     layer  direction    width (um)  straps  pitch of one VDD and VSS pair (um)
+======  =====  ===========  ==========  ======  ======================================
+VDD     M8     east-west    1.6         6       21.6
+VSS     M8     east-west    1.6         6       21.6
+VDD     M9     north-south  1.6         8       21.6
+VSS     M9     north-south  1.6         9       21.6
+======  =====  ===========  ==========  ======  ======================================
+
+The specification allows a static drop of 2% of the supply per rail, 14 mV at 0.70 V, with the supply
+fed at the block's M9 pins and with 3 mW per bank and 1.5 mW per row copy. That is the block's share only.
+The chip's grid from the bumps to these pins adds its own drop, which the chip must budget on top of the
+block's.
+
+=================================  ==========================================================
+figure                             run r10
+=================================  ==========================================================
+power on the bench workload        87.7 mW, of which 60.7 mW in the ten SRAM macros
+static drop, VDD                   53.8 mV (7.7%), at row copy 1
+static drop, VSS                   45.7 mV (6.5%), at row copy 0
+=================================  ==========================================================
+
+The drop in run r10 is over the limit. The grid between M2 and M8 is too sparse over the middle of the die
+and the row copies, and sign-off counts the macros' own power on top of the specification's figures. The fix
+is a denser grid there, and the chip must not count on the 2% until a run shows it.
+
+Clocks
+======
+
+==========  =============================  ======================================================
+clock       func                           shift and capture
+==========  =============================  ======================================================
+clk         1.0 GHz                        100 MHz
+reg_clk     100 MHz, asynchronous to clk   not used, the block clocks its register port from clk
+==========  =============================  ======================================================
+
+clk and reg_clk are asynchronous, and the chip must not time paths between them. Inside the block the only
+crossing is the register port's four-phase handshake. The request and the acknowledge each pass a two-flop
+synchronizer, and the address and data sit in hold registers that change only while the handshake is idle.
+The block's constraints bound every crossing path to one clk period and have no hold check on them.
+
+The port budgets are counted from the mean clock arrival at the block's registers. The chip's tree should
+therefore deliver clk and reg_clk to the block's pins that much earlier than to the neighbors' registers.
+
+==========  ==========  ==========  ==========  ==========================================
+clock       SS          TT          FF          source
+==========  ==========  ==========  ==========  ==========================================
+clk         327.7 ps    267.0 ps    216.0 ps    run r10, the Liberty models' ``comment``
+reg_clk     172.0 ps    131.7 ps    102.4 ps    run r10, the Liberty models' ``comment``
+==========  ==========  ==========  ==========  ==========================================
+
+The models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give the earliest and latest register
+instead (242 ps and 386 ps for a rising clk at SS in run r10). A tree that balances the block to the latest
+register takes about 58 ps from the block's input budgets at SS.
+
+Resets
+======
+
+Both resets are active low and may be asserted at any time. Each is synchronized inside the block on assertion
+and release, so the port outputs change only at a clock edge. pix_ready, luma_ready and out_valid fall at the
+second or third rising edge of clk after rst_n falls, and reg_ack at the second or third rising edge of
+reg_clk after reg_rst_n falls. Each reset must be held for its minimum length while its clock runs.
+
+==========  ======================  ================================================================
+reset       minimum length          clears
+==========  ======================  ================================================================
+rst_n       4 clk cycles            the core, its request synchronizer and its clock gates
+reg_rst_n   3 reg_clk cycles        the register port, including a transfer that the core cut short
+==========  ======================  ================================================================
+
+At power-up, reg_rst_n must be low for 3 reg_clk cycles and rst_n must stay low until then and for 4 more clk
+cycles, because until the register port has been reset the core could take its unknown request flop as a
+request. After power-up the two resets are independent and may come in any order. In shift and capture both
+synchronizers are bypassed, and rst_n and reg_rst_n act at the next clk edge. *Tenon-CWF interface*, section
+Resets, gives the derivation and what each reset alone does to a transfer in flight.
+
+Port budgets and timing models
+==============================
+
+Each budget is the part of the period that the neighbor takes outside the block, counted from the mean clock
+arrival above, in func mode. Every port is timed with a BUFx4_ASAP7_75t_L driver and a 5 fF load, with 30 ps
+of setup and 8 ps of hold uncertainty.
+
+=====================================  ========  ==============  ======================================
+ports                                  clock     budget          SDC
+=====================================  ========  ==============  ======================================
+pix\_, luma\_ inputs, out_ready        clk       in 450 ps       input delay 450 ps max, 0 ps min
+pix_ready, luma_ready, out\_ outputs   clk       out 400 ps      output delay 400 ps max, 0 ps min
+pt_in_data, pt_in_side                 clk       in 550 ps       input delay 550 ps max, 0 ps min
+pt_out_data, pt_out_side               clk       out 500 ps      output delay 500 ps max, 0 ps min
+reg\_ inputs and outputs               reg_clk   5 ns            input and output delay 5,000 ps
+rst_n, scan_in, scan_out               clk       300 ps          30% of the period
+test_mode, scan_en                     clk       held            constant 0 in func
+=====================================  ========  ==============  ======================================
+
+The Liberty models (``tenon_cwf_ss.lib``, ``tenon_cwf_tt.lib``, ``tenon_cwf_ff.lib``) give each input a setup
+and a hold arc and each output a clock-to-output arc, all against the block's clock pin, so the block's clock
+insertion delay is inside them. Each model is written in an OpenROAD session that holds only its own corner,
+because with several corners loaded the fast model would get the slow corner's delays. They are written
+without the outside driver, so the chip's own drivers apply, and with the SRAM macros' typical views. The
+``comment`` of each model states the mean register clock arrival of that corner.
+
+A model meets the budgets when, with T the period, U the uncertainty, L the mean arrival and D and O the
+outside delays:
+
+- setup + L + D\ :sub:`max` + U\ :sub:`setup` <= T at every input,
+- hold + U\ :sub:`hold` <= L + D\ :sub:`min` at every input,
+- clock-to-output at 5 fF + O\ :sub:`max` + U\ :sub:`setup` <= T + L at every output.
+
+``scripts/check_handoff.py`` checks this for every port and corner. Its least margins on the views of run r10,
+without OCV:
+
+=======  ==============================  ==============================  ===============================
+corner   setup                           hold                            clock-to-output
+=======  ==============================  ==============================  ===============================
+SS       86.3 ps at luma_first           24.2 ps at pt_in_data[200]      100.9 ps at pt_out_data[103]
+TT       182.4 ps at out_ready           35.1 ps at pt_in_data[200]      195.1 ps at pt_out_data[103]
+FF       253.3 ps at out_ready           12.0 ps at pt_in_data[200]      253.0 ps at pt_out_data[103]
+=======  ==============================  ==============================  ===============================
+
+Four inputs (reg_wdata[14], reg_wdata[15], reg_wdata[30] and reg_wdata[31]) are read by no register and
+have no arc, and reg_rdata[31] is tied to 0 and has none either. test_mode and scan_en have no arc, since
+they are constant in func mode.
+
+Pass-through bus
+================
+
+pt_out_data and pt_out_side show the value that pt_in_data and pt_in_side had two rising edges of clk
+earlier, exactly. The bus has two register stages, one along each end of the block, no reset, and runs on
+through a core reset. Its value in the first two cycles after power-up is unknown. The bus crosses the core
+on M6 over the banks. Its input budget is 550 ps and its output budget 500 ps, since the neighbors are far.
+
+Test
+====
+
+In shift (test_mode = 1, scan_en = 1) and capture (test_mode = 1, scan_en = 0) clk runs at 100 MHz and also
+clocks the register port. In func mode test_mode and scan_en must be held at 0. Every clock gate is open
+while scan_en is 1. Scan is full, and only the four flops of the two reset synchronizers are left out.
+
+===============  ===================  ========================================================
+chain            flops, run r10       ports
+===============  ===================  ========================================================
+0, 2, 5          1,250                scan_in[k] on the north edge, scan_out[k] on the south
+1, 3, 4, 6, 7    1,251
+===============  ===================  ========================================================
+
+The kit's scan flop (SDFHx1) has only an inverted output, so every flop inverts. A bit shifted in at
+scan_in[k] is held by the flop at position p (0 next to scan_in) inverted p times, and a chain of odd length
+returns its pattern inverted at scan_out[k]. A load takes 1,251 cycles, 12.5 us at 100 MHz. The chain file
+of the hand-off (``tenon_cwf.scan_chains``) lists every flop by chain and position. Our scan simulation of
+the final netlist shifts a pattern through all eight chains (``make own-scan``).
+
+Views
+=====
+
+``make handoff`` builds the views into ``build/handoff`` from the flow's base results, and then runs the
+cross-check. ``HANDOFF_SOURCE`` names another results folder, for example the ECO variant's
+(``make handoff HANDOFF_SOURCE=build/flow/results/asap7/tenon_cwf/eco``). None of the views is kept in the
+repository.
+
+=======================  =============================================================================
+file                     contents
+=======================  =============================================================================
+tenon_cwf.gds            the routed and filled block, standard cells merged, the SRAM macros as
+                         empty cells of the kit's names
+tenon_cwf.lef            abstract: size, signal pins on M4 and M5, power pins on M8 and M9,
+                         obstructions over the whole block on M1 to M7 and on the kit's Vt layers
+tenon_cwf_ss.lib         timing model at SS (0.63 V, 100 C)
+tenon_cwf_tt.lib         timing model at TT (0.70 V, 25 C)
+tenon_cwf_ff.lib         timing model at FF (0.77 V, 0 C)
+tenon_cwf.v              the final netlist, scan stitched, without fill and tap cells
+tenon_cwf.spef           extracted parasitics of the final layout
+tenon_cwf.func.sdc       the constraints of each mode, written out on the final layout with drivers
+tenon_cwf.shift.sdc      and loads and with nothing read from another file. The budgets refer to a
+tenon_cwf.capture.sdc    port register's clock pin, so these apply with ``tenon_cwf.v``
+tenon_cwf.pin_order      the committed pin-order file
+tenon_cwf.scan_chains    every scan flop by chain and position
+=======================  =============================================================================
+
+There is one SPEF. The kit's extraction rules have one corner, and for run r10 the sign-off's own SS, TT and
+FF extractions were identical to the flow's ``6_final.spef`` apart from their header.
+
+The cross-check (``scripts/check_handoff.py``, run by ``make handoff``) reads every view and fails on any
+problem or any file that it can't read. It requires the same ports with the same directions and widths in the
+netlist, the LEF, the GDS labels, every Liberty model and the SPEF. LEF pin rectangles must equal the GDS pin
+shapes, and the GDS die area the LEF size. The LEF must give the pass-through pins at the heights and on the
+layer of the pin-order file, signal pins only on M1 to M7, power pins on M8 and M9, and obstructions on M1 to
+M7 but not on M8 and M9. Each model must be at its corner's voltage and temperature and declare VDD and VSS as
+its supply pins, every output must be slowest at SS and fastest at FF, and every port must meet the budget
+rule above. The SDCs may use only SDC commands and name only ports and instances of the netlist.
+``make handoff-faults`` plants a swapped pair of pass-through pins in the LEF, a missing setup arc in the SS
+model and an FF model taken from the SS session, and passes only when the check reports each of them.
+
+The views of run r10 were built by ``make handoff`` on that run's layout, with this cross-check passing.
+The abstract as OpenROAD writes it obstructed M8 and M9 over the whole block, power pins included, and the
+models gave VDD and VSS as signal inputs. The hand-off script now removes those obstructions and declares the
+two pins as supply pins.
 
 What the neighbors must guarantee
 =================================
@@ -93,6 +263,30 @@ What the neighbors must guarantee
 - After a reset of its own, a source starts again at a tile boundary with a first flag. The block drops
   beats until it sees one.
 - The register master follows the four-phase handshake and holds its request until reg_ack rises.
-- Each reset is held for its minimum length with its clock running.
+- Each reset is held for its minimum length with its clock running, in the power-up order above.
 
 The output sink may hold out_ready low for any time. The block then stops, and later resumes, without loss.
+
+Known weaknesses and what was not checked
+=========================================
+
+- Run r10 is not signed off. Static IR drop (7.7%), hold at TT and FF inside the block (-3.5 ps and
+  -8.6 ps), five clock leaf nets over the fanout limit of 24, one clock leaf over the 60 ps slew limit at TT
+  and one M3 spacing marker are open, and the views carry them.
+- The timing models carry no on-chip variation derate, because the model writer sets the derates aside,
+  and the SRAM macros have only a typical timing view, so all timing through them is an estimate. The budget
+  margins above are therefore without OCV. With OCV the pass-through inputs miss their hold budget at TT:
+  the hand-off SDC with the netlist and SPEF gives -7.5 ps at pt_in_data[34] and pt_in_data[200] (run r10),
+  and sign-off's own TT hold report lists the same flops among its misses.
+- The budget rule is checked against the mean arrival that the models state. A chip tree that balances the
+  block to the models' ``max_clock_tree_path`` instead gives the inputs less room than the budgets assume.
+  Sign-off's own report of run r10 gives a mean clk arrival of 344.7 ps at SS and 223.3 ps at FF, against
+  the models' 327.7 ps and 216.0 ps (TT agrees). We have not traced the difference.
+- Arcs from an input to a register of the other clock are not checked against any budget.
+- The abstract obstructs M1 to M7 over the whole block, its pins included, so the chip's router must reach
+  each pin from outside the boundary.
+- Neither the LEF nor the GDS has been through the chip's own DRC or LVS. The GDS has the SRAM macros as
+  empty cells, which the chip replaces with the memory compiler's layout.
+- The SDCs have been read against the netlist only by the cross-check's name matching, not in a timing run at
+  chip level.
+- No power model, noise model or signal-integrity view is delivered.

@@ -397,10 +397,13 @@ the channel has 7.8 um x 42 um = 330 um\ :sup:`2` of rows, and these cells fill 
 queue of the column (8 entries of 46 flops) sits at the channel's north mouth. We set our own halos because
 the platform's default of 10 um would fill the channels.
 
-The pass-through flops sit along the west and east edges, 288 on each side (about 105 um\ :sup:`2` as scan
-flops). The end strips have only about 4 um of rows, so most of these flops sit in the north and south bands
-near the edges. The bus crosses the core on M6, over the banks, which block only M1 to M4, and uses about 14%
-of the M6 tracks. The warp traffic crosses the bank row from north to south, mostly on M5 and M7.
+The pass-through flops sit in the two end strips, the west stage in the west strip and the east stage in the
+east strip, 288 on each side (about 105 um\ :sup:`2` as scan flops). Between the taps a strip row takes three
+SDFHx1 flops, and its 155 rows within the bank row's height give 465 sites for the 288. The flops are set on
+those sites in the pin order, south to north, and fixed before global placement (``flow/pt_strips.tcl``).
+Left to the placer in r10, both stages spread over the whole die and most bits ran around the bank row. The
+bus between the stages crosses the core on M6, over the banks, which block only M1 to M4, and uses about half
+of the M6 tracks that the straps leave there. The warp traffic crosses the bank row from north to south, mostly on M5 and M7.
 
 South band
 ----------
@@ -408,7 +411,9 @@ South band
 The row copies sit side by side at the center of the south band, 4.32 um under the bank row. Row copy 0 is
 mirrored (MY) and row copy 1 is not, so their pin edges face a 10 um channel that holds their input registers
 and hold buffers. The fill window and the fill controller are under them, lane 0 to the west, lane 1 to the
-east, and the output formatter at the south center above the out pins.
+east, and the output formatter at the south center above the out pins. The south pins are kept to 80 um at
+the middle of the edge. In r10 the pin placer spread them from 22 to 163 um with a mean of 139 um, and drew
+the output formatter's FIFO east of the row copies with them.
 
 Pins
 ----
@@ -416,7 +421,7 @@ Pins
 The port budgets and the pin groups are in *Tenon-CWF interface*, section Ports. North and south pins are on
 M5. The pass-through pins are on M4, spread over the west and east edges with 5 um kept free at each end, a
 whole number of M4 tracks apart (nine tracks, 0.432 um, at the first floorplan). Bit i of pt_in and pt_out is
-at the same height on its edge, and the pin-order file records every height. The north edge carries 200 pins,
+at the same height on its edge, and the pin-order file records every height. The north edge carries 199 pins,
 the south edge 71, and the west and east edges 288 each.
 
 Routing layers
@@ -429,53 +434,66 @@ Power grid
 ==========
 
 The grid has followpins on M1 and M2, straps on M5 (vertical), M6 (horizontal) and M7 (vertical), and a mesh
-on M8 and M9 that forms the block's power pins. The M5 straps also cross the banks and row copies and connect
-to their M4 supply pins. Via arrays between M6 and M7 and between M8 and M9 use a wider cut pitch than the
-default (0.078 um and 0.114 um) to meet the kit's via spacing. A pitch below is that of one VDD and VSS pair.
+on M8 and M9 that forms the block's power pins. The M5 straps also cross the banks and connect to their M4
+supply pins. The row copies have a grid of their own, with M5 and M6 straps at a fine pitch over each macro
+that meet every one of its M4 pin strips and every M7 strap above it. Via arrays between M6 and M7 and
+between M8 and M9 use a wider cut pitch than the default (0.078 um and 0.114 um) to meet the kit's via
+spacing. A pitch below is that of one VDD and VSS pair.
 
-============  ===========  ============  ============
-layer         direction    width (um)    pitch (um)
-============  ===========  ============  ============
-M1, M2        horizontal   0.018         0.54
-M5            vertical     0.12          5.424
-M6            horizontal   0.288         10.8
-M7            vertical     0.544         21.6
-M8            horizontal   1.6           21.6
-M9            vertical     1.6           21.6
-============  ===========  ============  ============
+============  ===========  ============  ============  ======================
+layer         direction    width (um)    pitch (um)    where
+============  ===========  ============  ============  ======================
+M1, M2        horizontal   0.018         0.54          rows
+M5            vertical     0.12          5.424         core
+M6            horizontal   0.288         5.4           core
+M7            vertical     0.544         10.8          core
+M8            horizontal   1.6           10.8          core
+M9            vertical     1.6           10.8          core
+M5            vertical     0.12          1.08          row copies
+M6            horizontal   0.288         2.7           row copies
+============  ===========  ============  ============  ======================
 
-The M5 pitch is set so that a strap pair lands in each end strip of the bank row. These widths and pitches
-are planned, and the drop analysis sets the final ones. M6 keeps more than 90% of its
-tracks for signals, enough for the pass-through bus.
+The M5 pitch is set so that a strap pair lands in each end strip of the bank row. Over the bank row the
+straps take 7% of the M5 tracks, 15% of the M6 tracks and 12% of the M7 tracks, which leaves 561 M6 tracks
+for the 288 bits of the pass-through bus.
 
 IR drop
 -------
 
-Static drop is held to 2% per rail, which is 14 mV of the 0.70 V typical supply. The macros draw
-8 x 3 mW + 2 x 1.5 mW = 27 mW, and the logic is planned at 20 mW, clock tree included, until the workload's
-power figure replaces it. The total of 47 mW is 67 mA per rail. We share the 14 mV out as 3 mV in the
-M8/M9 mesh, 6 mV in the M5 to M7 straps and 5 mV in the vias and followpins (planned). The drop is computed
-with the supply fed at the block's pins on M9. The chip's own grid above the block adds its drop to this.
+Static drop is held to 2% per rail, which is 14 mV of the 0.70 V typical supply, and we aim at 1.6% so that
+the chip's grid above the block, whose drop adds to this, keeps some of the budget. The drop is computed with
+the supply fed at the block's M9 pins. The analysis takes each macro's power from its timing view and adds
+0.2 mW per bank, so that a bank draws the 3 mW that the requirements assume. A row copy's timing view alone
+gives about 5.5 mW, more than the 1.5 mW assumed, and that figure is kept.
 
-The first routed layout (run r10) does not meet this. On the bench workload the block draws 87.7 mW, of which
-the analysis gives the macros 60.7 mW, because sign-off adds the 3 mW and 1.5 mW above to the power that the
-macros' own timing views already state (2.8 mW per bank and 5.5 mW per row copy). The logic draws 27 mW. The
-drop is 53.8 mV (7.7%) on VDD at a row copy and up to 29 mV (4.2%) at standard cells in the middle of the die,
-against about 8 mV at the edges, so the straps and vias between M2 and M8 over the bank row and the south band
-are too sparse for the current there. The grid is to be rebuilt with more M5 to M7 straps over the middle of
-the die and over the row copies.
+The first routed layout (run r10) missed the limit, at 7.7% on VDD, with the grid of the first floorplan and
+3 mW and 1.5 mW added to every macro's own power. Split by layer along the feeding path, most of the drop was
+in the straps above M5 (M6, M7 and M8 together 14 to 36 mV), and a row copy, which draws six times the power
+density of a bank, crowded its current into one or two M5 straps and then along M6 to the nearest M7 strap.
+The grid above doubles the density of M6 to M9 and gives the row copies their own straps. On r10's placement
+and activity it gives 1.19% on VDD and 1.18% on VSS (run record r13). What is left at the worst cells is in
+the followpins next to the strongest clock buffers.
 
 
 Clock tree
 ==========
 
-The tree is built from the clk pin on the north edge. One register tree serves every flop, and the banks' and
-row copies' clock pins hang on it. We disconnect the macro clock pins before the tree is built, because the
-tree builder would otherwise put the macros on a separate tree of their own and clock them well apart from
-the flops that talk to them. Once the tree is built, each macro takes its clock from the net that feeds the
-clock gate of its input registers (or their leaf net, where those registers are not gated). The macro then
-clocks a little before its input registers, which meets its hold window without delay buffers. Clock wires
-are routed on M5 to M7, the layers that the tree's wire estimate assumes, and the tree uses LVT buffers.
+The tree is built from the clk pin on the north edge. The tree builder makes one tree for the flops and
+a second one for the clock gates, and balances the two only coarsely: in run r10 the flops behind the
+configuration sets' gates were clocked 34 ps before the ungated flops and those behind the bank pairs'
+request gates 37 ps after them, 105 ps apart in all at SS. Once the tree is built we therefore feed each
+clock gate from the ungated tree net at which its flops land closest to the ungated flops' mean arrival, and
+remove the gate tree's buffers that are left without loads. Clock nets with more than 24 sinks are split by a
+twin of their buffer on the same input, so the tree meets the fanout limit as built. Clock wires are routed on
+M5 to M7 with the default spacing (a double-spacing rule gave one corner-spacing marker in r10 that the router
+and the checks read differently), and the tree uses LVT buffers.
+
+We disconnect the macro clock pins before the tree is built, because the tree builder would otherwise put the
+macros on a tree of their own and clock them well apart from the flops that talk to them. Once the tree is
+built, each macro takes its clock one level above its input registers: at the input of their clock gate, or,
+for ungated input registers, on the net that feeds their leaf buffer. The macro then clocks a little before
+its input registers, which covers much of its 50 ps hold window without delay buffers, and the leaf nets keep
+only flops (in r10 the row copies' clock pins on a leaf gave 96.9 ps of slew at TT).
 
 The clock mux's test input is a sink of clk as far as the tree builder can tell. Left on the tree, it was
 delayed by a chain of 16 buffers to the latency of the whole tree, and in the test modes the register port
@@ -483,16 +501,36 @@ then clocked 345 ps after the core at the fast corner (run r08). We take that pi
 it afterwards to the ungated clk tree net at which the register port, one mux and its own small tree later,
 lands nearest the core's mean arrival.
 
-The tree stage repairs setup and hold with the func constraints. The paths between the register port and
-the core are timed for hold only in shift and capture, where both domains run on clk, so each test mode then
-gets a hold repair of its own on the clock-tree database, in a session with that mode's constraints
-(``flow/test_hold.tcl``).
+The tree stage repairs setup and hold with the func constraints at SS, TT and FF. The paths between the
+register port and the core are timed for hold only in shift and capture, where both domains run on clk, so
+each test mode then gets a hold repair of its own on the clock-tree database, in a session with that mode's
+constraints (``flow/test_hold.tcl``). Hold is repaired to a margin of 10 ps: in r10 the last repair (at global
+route, no margin) left 148 endpoints at up to -8.6 ps at FF once sign-off had extracted the layout.
 
-The targets are 60 ps of slew at every clock pin at the typical corner, an insertion delay of about 300 ps
-(planned), and the registers on port paths within 30 ps of their mean arrival, since the port budgets are
-counted from that mean. The reg_clk tree after the clock mux is small (the register port) and is balanced on
-its own.
+Bounds
+------
 
+The bounds hold at SS on the extracted layout and are checked by the project's own clock script in every
+mode, at SS and FF.
+
+*Insertion delay, at most 400 ps to any sink of clk.* Sign-off derates early clock paths by 5% and late
+ones by 5%, and credits only the part of the tree that two registers share. Two registers that share little
+more than the root, such as the two stages of the pass-through bus at the west and east ends of the die or
+the warp unit and the far bank pairs, lose about 10% of the insertion delay from their setup and their hold
+window. At 400 ps that is 40 ps, which those paths can carry besides the 30 ps of setup uncertainty.
+
+*Skew, at most 80 ps over the flops.* The port budgets count from the mean clock arrival of the port
+registers, and sign-off holds every port register within 5% of the period (50 ps) of that mean. Port
+registers are spread over the whole die (866 of them in func), so we hold every flop within 40 ps of the
+flops' mean, which leaves 10 ps of the 50 ps for the difference between the flow's parasitics and the
+extracted ones. Skew between neighbouring flops is left to hold repair, whose margin covers the 8 ps of hold
+uncertainty.
+
+*Macro offset, 0 to 120 ps.* The macros are clocked early by design and are not counted in the skew. Each
+macro clock pin must arrive no later than the flops' mean arrival, so that its 50 ps hold window is covered
+from the early side, and at most 120 ps before it. Every macro input is launched by a register in front of
+the macro (its bank pair's request registers, or the fill controller's row-copy registers), and the offset
+comes off that path's setup budget, which the offset bound keeps under one eighth of the period.
 
 Vt mix
 ======
@@ -513,8 +551,5 @@ value                                  section               replaced by
 cells and area per unit                Units                 the first synthesis
 core and die                           Size                  the floorplan of each new synthesis
 flop count and chain length            Scan                  the scan-stitched netlist
-grid widths and pitches above M2       Power grid            the drop analysis
-logic power and the drop budget        IR drop               the workload's power figure and the drop run
-insertion delay                        Clock tree            the built tree
 SLVT share                             Vt mix                the final netlist
 =====================================  ====================  ==============================================

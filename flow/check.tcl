@@ -12,7 +12,7 @@ estimate_parasitics -placement
 
 set problems 0
 proc problem {message} {
-  utl::warn FLW 940 $message
+  utl::warn FLW 949 $message
   incr ::problems
 }
 

@@ -31,9 +31,10 @@ export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synchronizers.tcl
 
-# both corners in every OpenROAD stage; the macros have one typical view
-export CORNERS = slow fast
+# the three sign-off corners in every OpenROAD stage; the macros have one typical view
+export CORNERS = slow typical fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
 
@@ -56,8 +57,12 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 # placement
 export SCAN_CHAINS = 8
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/pt_release.tcl
+# register clones ahead of the scan stitch: loads per copy, and the spread in um above which loads are split
+export CLONE_FANOUT = 8
+export CLONE_SPAN = 60
 export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
-export PIN_ORDER_FILE = $(RESULTS_DIR)/tenon_cwf.pin_order
+export PIN_ORDER_FILE = $(FLOW_DIR)/tenon_cwf.pin_order
 export PLACE_DENSITY = 0.62
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_report.tcl
 
@@ -70,7 +75,12 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TENON_SDC = $(PROJECT_ROOT)/constraints/func.sdc
-export HOLD_SLACK_MARGIN = 0
+# No double-spacing rule on clock wires: in r10 the router and the checks read the corner spacing of
+# such a wire differently (one M3 marker). The tree runs on M5 to M7, where it has room.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+# In r10 the last repair (global route, margin 0) left hold at -8.6 ps at FF after extraction at
+# sign-off, and TT, not repaired, at -3.5 ps. The margin covers that difference.
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
 # routing and finishing

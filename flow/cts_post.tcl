@@ -34,10 +34,165 @@ proc launching_flop {iterm} {
   return ""
 }
 
-# Each macro takes its clock where its input registers' clock gate takes its own, or, for
-# ungated input registers, their leaf. The macro then clocks a little before its input
-# registers, which holds its 50 ps hold window without delay buffers, and its read data
-# starts early into the next stage.
+# port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(TENON_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# A buffer on the ungated clk tree: a chain of buffers from the clk port.
+proc on_ungated_tree {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {![string match "BUF*" [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set inst [driver_of $net]
+    if {$inst eq ""} {
+      return [expr {[llength [$net getBTerms]] > 0 && [[lindex [$net getBTerms] 0] getName] eq "clk"}]
+    }
+  }
+  return 0
+}
+
+# The clock gate ahead of a register clock pin, or "" for an ungated register
+proc gate_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set inst [driver_of $net]
+    if {$inst eq ""} {
+      return ""
+    }
+    if {[string match "ICG*" [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+
+# Gated branches. The tree builder gives the clock gates a tree of their own and balances it against
+# the register tree only coarsely: in r10 the flops behind the configuration sets' gates were clocked
+# 34 ps before the ungated flops, and those behind the bank pairs' request gates 37 ps after them.
+# Moving a gate's input to another tree net was tried and loaded the upper tree nets so much that some
+# branches came 200 ps late. Instead, a gate whose flops land early gets a chain of delay buffers ahead
+# of its clock input, sized from the delay of one buffer measured on the first such gate. A branch that
+# lands late keeps its place.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc branch_arrivals {} {
+  set ungated {}
+  set gated [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_property [lindex $clocks 0] full_name] ne "clk"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set gate [gate_of $iterm]
+    if {$gate eq ""} {
+      lappend ungated [arrival $pin]
+    } else {
+      dict lappend gated [$gate getName] [arrival $pin]
+    }
+  }
+  return [list $ungated $gated]
+}
+
+set ::delay_buffers 0
+proc delay_gate {gate count} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set clock_input [$gate findITerm CLK]
+  lassign [$gate getLocation] x y
+  for {set k 0} {$k < $count} {incr k} {
+    set net [$clock_input getNet]
+    set name "[$gate getName]_delay[incr ::delay_buffers]"
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $clock_input disconnect
+    $clock_input connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+
+lassign [branch_arrivals] ungated gated
+set target [mean $ungated]
+set early {}
+dict for {gate_name arrivals} $gated {
+  set deficit [expr {$target - [mean $arrivals]}]
+  if {$deficit > 10.0} {
+    lappend early [list $gate_name $deficit]
+  }
+}
+utl::info FLW 950 [format "ungated flops: %d, mean arrival %.1f ps; %d clock gates, %d of them early by more than 10 ps" \
+  [llength $ungated] $target [dict size $gated] [llength $early]]
+if {[llength $early]} {
+  set early [lsort -real -decreasing -index 1 $early]
+  lassign [lindex $early 0] first_name first_deficit
+  set first [$block findInst $first_name]
+  set before [mean [dict get $gated $first_name]]
+  delay_gate $first 1
+  global_connect
+  estimate_parasitics -placement
+  lassign [branch_arrivals] ungated gated
+  set step [expr {[mean [dict get $gated $first_name]] - $before}]
+  if {$step < 2.0} {
+    utl::error FLW 951 [format "one delay buffer moved %s by %.1f ps only" $first_name $step]
+  }
+  utl::info FLW 952 [format "one delay buffer adds %.1f ps" $step]
+  set added 1
+  foreach entry $early {
+    lassign $entry gate_name deficit
+    set count [expr {int(round($deficit / $step))}]
+    if {$gate_name eq $first_name} {
+      incr count -1
+    }
+    if {$count > 0} {
+      delay_gate [$block findInst $gate_name] $count
+      incr added $count
+    }
+  }
+  global_connect
+  estimate_parasitics -placement
+  lassign [branch_arrivals] ungated gated
+  set target [mean $ungated]
+  set spread {}
+  dict for {gate_name arrivals} $gated {
+    lappend spread [expr {[mean $arrivals] - $target}]
+  }
+  utl::info FLW 953 [format "%d delay buffers ahead of %d clock gates; gated branches now %.1f to %.1f ps from the ungated mean of %.1f ps" \
+    $added [llength $early] [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $target]
+}
+
+# Each macro takes its clock one level above its input registers: at their clock gate's input, or,
+# for ungated input registers, on the net that feeds their leaf buffer. The macro then clocks a
+# little before its input registers, which holds much of its 50 ps hold window without delay
+# buffers, and its read data starts early into the next stage. The leaf nets keep only flops, which
+# keeps the row copies' clock pins off a loaded leaf (96.9 ps of slew at TT in r10).
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name net_name
   set inst [$block findInst $inst_name]
@@ -47,33 +202,64 @@ foreach entry $::macro_clock_pins {
   if {$flop eq ""} {
     utl::error FLW 931 "no register launches $inst_name/$control"
   }
-  set clock_net [[$flop findITerm CLK] getNet]
-  set gate [driver_of $clock_net]
-  while {$gate ne "" && ![string match "ICG*" [[$gate getMaster] getName]] && [[$gate getMaster] getType] ne "BLOCK"} {
-    set input ""
-    foreach candidate [$gate getITerms] {
-      if {[$candidate isInputSignal] && [$candidate getNet] ne "NULL"} {
-        set input $candidate
-        break
-      }
-    }
-    if {$input eq "" || [[$input getNet] getName] eq $net_name} {
-      set gate ""
-      break
-    }
-    set gate [driver_of [$input getNet]]
-  }
-  if {$gate ne "" && [string match "ICG*" [[$gate getMaster] getName]]} {
+  set gate [gate_of [$flop findITerm CLK]]
+  if {$gate ne ""} {
     set clock_net [[$gate findITerm CLK] getNet]
+  } else {
+    set leaf [driver_of [[$flop findITerm CLK] getNet]]
+    if {$leaf eq "" || [$leaf findITerm A] eq "NULL"} {
+      utl::error FLW 939 "no leaf buffer drives [$flop getName]"
+    }
+    set clock_net [[$leaf findITerm A] getNet]
   }
   $iterm connect $clock_net
   utl::info FLW 932 "$inst_name/$pin_name on [$clock_net getName], with [$flop getName]"
 }
 
-# port budgets from the built tree
-set ::clock_tree_built 1
-read_sdc $::env(TENON_SDC)
-set_propagated_clock [all_clocks]
+# Clock nets over the fanout limit get a twin of their driving buffer on the same input, which
+# takes the half of the sinks farther west.
+set limit 24
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    lappend clock_nets $net
+  }
+}
+foreach net $clock_nets {
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isClocked]} {
+      lappend sinks [list $iterm [lindex [[$iterm getInst] getLocation] 0]]
+    }
+  }
+  if {[llength $sinks] <= $limit} {
+    continue
+  }
+  set moving [lrange [lsort -integer -index 1 $sinks] 0 [expr {[llength $sinks] / 2 - 1}]]
+  set twin [odb::dbInst_create $block [$driver getMaster] [$driver getName]_twin]
+  set twin_net [odb::dbNet_create $block [$net getName]_twin]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$driver findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  lassign [$driver getLocation] x y
+  $twin setLocation $x $y
+  $twin setOrient [$driver getOrient]
+  $twin setPlacementStatus PLACED
+  foreach entry $moving {
+    set iterm [lindex $entry 0]
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  utl::info FLW 954 "[$net getName]: [llength $moving] of [llength $sinks] sinks moved to [$twin getName]"
+}
+global_connect
+
+# scan chains in the order of the clock branches
+source $::env(PROJECT_ROOT)/flow/scan_restitch.tcl
 estimate_parasitics -placement
 
 # The clock mux's test input goes on the clk tree net at which the register port, clocked through
@@ -104,24 +290,6 @@ set mux_delay [expr {[mean_arrival $port_sinks] - [get_property $mux_functional 
 set target [expr {[mean_arrival $core_sinks] - $mux_delay}]
 lassign [$mux_inst getLocation] mux_x mux_y
 # Only buffers of the ungated tree qualify: the gated branches stop when their enables are low.
-proc on_ungated_tree {inst} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set master [[$inst getMaster] getName]
-    if {![string match "BUF*" $master]} {
-      return 0
-    }
-    set input [$inst findITerm A]
-    set net [$input getNet]
-    if {$net eq "NULL"} {
-      return 0
-    }
-    set inst [driver_of $net]
-    if {$inst eq ""} {
-      return [expr {[llength [$net getBTerms]] > 0 && [[lindex [$net getBTerms] 0] getName] eq "clk"}]
-    }
-  }
-  return 0
-}
 set best ""
 foreach inst [$block getInsts] {
   if {![regexp {^clkbuf_[0-9a-z_]*_clk$} [$inst getName]] || [string match "*u_*" [$inst getName]]} {

@@ -1,7 +1,7 @@
 # ECO on the routed database: clock leaf nets split to the fanout limit, hold repaired on extracted
-# parasitics at SS, TT and FF, then the touched nets and those of flow/eco_reroute.txt routed again and
-# the rows refilled.
-# Environment: ECO_SOURCE (the routed flow's results folder), RESULTS_DIR (this variant's).
+# parasitics at SS, TT and FF, then the touched nets and their neighbours routed again and the rows refilled.
+# Environment: ECO_SOURCE (the routed flow's results folder), RESULTS_DIR (this variant's) and, where it
+# exists, ECO_ROUTING_REPORT (sign-off's routing report on the source).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
@@ -27,7 +27,7 @@ set dbu [$block getDbUnitsPerMicron]
 utl::info FLW 940 [format "before: setup %.1f ps, hold %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-# what each net connects now, to find the nets that the edits touch
+# what each net connects and where each cell stands now, to find what the edits touch
 set before [dict create]
 foreach net [$block getNets] {
   set pins {}
@@ -38,7 +38,7 @@ foreach net [$block getNets] {
 }
 set placed [dict create]
 foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [$inst getLocation]
+  dict set placed [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
 # Fillers and decaps make room for the new cells and come back at the end.
@@ -102,64 +102,155 @@ foreach inst [$block getInsts] {
 }
 global_connect
 
-# hold on extracted parasitics, with room for the difference from sign-off's extraction
+# Hold on extracted parasitics. On r10 sign-off's extraction equalled the final report's and no endpoint
+# read better here than at sign-off, so the margin is for the nets that are routed again.
 estimate_parasitics -placement
 foreach corner {ss tt ff} {
   read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
 }
 repair_timing -hold -hold_margin 4 -max_buffer_percent 5 -verbose
 
+# Only new cells are legalized. The others are locked, so that the placer does not shift them
+# under wires that stay.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# New wires for every net whose pins changed or moved
-set touched 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  set pins {}
-  set moved 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [$inst getName]/[[$iterm getMTerm] getName]
-    if {![dict exists $placed [$inst getName]] || [dict get $placed [$inst getName]] ne [$inst getLocation]} {
-      set moved 1
-    }
-  }
-  if {$moved || ![dict exists $before $name] || [dict get $before $name] ne [lsort $pins]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr touched
+# new, resized and moved cells
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+  if {![dict exists $placed $name] || [dict get $placed $name] ne $now} {
+    lappend changed $inst
   }
 }
-set listing [open $::env(PROJECT_ROOT)/flow/eco_reroute.txt]
-foreach line [split [read $listing] "\n"] {
-  set name [string trim $line]
-  if {$name eq "" || [string index $name 0] eq "#"} {
+
+# Nets whose pins changed or moved
+set reroute [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
     continue
   }
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  set name [$net getName]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }
-  if {$net eq "NULL"} {
-    utl::error FLW 944 "net $name of flow/eco_reroute.txt not found"
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr touched
+  if {![dict exists $before $name] || [dict get $before $name] ne [lsort $pins]} {
+    dict set reroute $name $net
   }
 }
-close $listing
-utl::info FLW 942 "$twins clock buffers split, $touched nets to route again"
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set reroute [$net getName] $net
+    }
+  }
+}
+set touched [dict size $reroute]
+
+# A pin next to a new or moved cell can be left without an access point by wires that the router
+# keeps, and detailed routing then stops with DRT-1231 (r11). The nets of every standard cell within
+# one row and half a micron of a changed cell are routed again as well.
+set reach_x [expr {$dbu / 2}]
+set reach_y [[[lindex [$block getRows] 0] getSite] getHeight]
+set bin [expr {2 * $dbu}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
+    for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin} {incr j} {
+      dict lappend bins $i,$j $inst
+    }
+  }
+}
+set neighbours [dict create]
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach_x}]
+  set x1 [expr {[$box xMax] + $reach_x}]
+  set y0 [expr {[$box yMin] - $reach_y}]
+  set y1 [expr {[$box yMax] + $reach_y}]
+  for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
+    for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
+      if {![dict exists $bins $i,$j]} {
+        continue
+      }
+      foreach other [dict get $bins $i,$j] {
+        set near [$other getBBox]
+        if {[$near xMax] >= $x0 && [$near xMin] <= $x1 && [$near yMax] >= $y0 && [$near yMin] <= $y1} {
+          dict set neighbours [$other getName] $other
+        }
+      }
+    }
+  }
+}
+dict for {name inst} $neighbours {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set reroute [$net getName] $net
+    }
+  }
+}
+set beside [expr {[dict size $reroute] - $touched}]
+
+# Nets that sign-off's router check flagged on the source, such as the corner-spacing marker of r10
+# between a clock net with a double-spacing rule and its neighbour.
+set flagged 0
+if {[info exists ::env(ECO_ROUTING_REPORT)] && [file exists $::env(ECO_ROUTING_REPORT)]} {
+  set report [open $::env(ECO_ROUTING_REPORT)]
+  foreach line [split [read $report] "\n"] {
+    if {![regexp {^[^:]+: (.+) and (.+) at [-0-9.]+ [-0-9.]+ um$} $line -> first second]} {
+      continue
+    }
+    foreach name [list $first $second] {
+      set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+      if {$net eq "NULL"} {
+        utl::warn FLW 944 "net $name of the routing report not found"
+      } elseif {![dict exists $reroute [$net getName]]} {
+        dict set reroute [$net getName] $net
+        incr flagged
+      }
+    }
+  }
+  close $report
+}
+
+dict for {name net} $reroute {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 942 "$twins clock buffers split, [llength $changed] cells new or moved,\
+  [dict size $reroute] nets to route again: $touched touched, $beside beside them, $flagged from the routing report"
 global_route -end_incremental
 
-# saved ahead of routing, which can stop on a pin that it no longer reaches (DRT-1231 in r11)
 write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0 || ![design_is_routed]} {
+  utl::error FLW 945 "detailed routing left $violations violations, see eco_route_drc.rpt"
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

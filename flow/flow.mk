@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8 \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan place cts route final eco handoff flow-check floorplan-bad
+.PHONY: synth floorplan place cts route final eco handoff handoff-faults flow-check floorplan-bad
 
 synth:
 	$(ORFS) synth
@@ -46,10 +46,11 @@ final: route
 	$(ORFS) finish
 
 # ECO on the routed database (flow/eco.tcl) as a variant of its own, then the final report and GDS of
-# that variant. Its detailed routing stopped with DRT-1231 in r11, so make signoff still judges the flow's
-# own results.
+# that variant. Nets that sign-off's router check flagged on the source are routed again, where its
+# report exists. The run target does not return the script's status, so the log is read.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/tenon_cwf/eco
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/tenon_cwf/eco
+ECO_ROUTING_REPORT ?= $(FLOW_ROOT)/build/signoff/tenon_cwf/routing/violations.txt
 ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco NUM_CORES=8 \
@@ -58,7 +59,8 @@ ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile
 eco: final
 	if [ ! -e $(ECO_RESULTS)/6_final.gds ] || [ $(FLOW_RESULTS)/6_final.odb -nt $(ECO_RESULTS)/6_final.gds ]; then \
 		mkdir -p $(ECO_RESULTS) $(ECO_LOGS) && \
-		ECO_SOURCE=$(FLOW_RESULTS) $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+		ECO_SOURCE=$(FLOW_RESULTS) ECO_ROUTING_REPORT=$(ECO_ROUTING_REPORT) \
+			$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
 		grep -q "FLW-0943" $(ECO_LOGS)/6_0_eco.log && \
 		cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
 		cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
@@ -67,21 +69,45 @@ eco: final
 	fi
 
 # Views for chip integration: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each
-# mode and the pass-through pin order. The SPEF is the final report's, since the kit's extraction rules
-# have one corner.
+# mode, the pass-through pin order and the scan chains, then the views' cross-check. The SPEF is the final report's, since
+# the kit's extraction rules have one corner. HANDOFF_SOURCE names the results to hand off, for example the
+# ECO variant's; make builds first only the flow's own base or ECO results.
 HANDOFF_DIR ?= $(FLOW_ROOT)/build/handoff
-handoff: final
+HANDOFF_SOURCE ?= $(FLOW_RESULTS)
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+HANDOFF_LAYERS ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+HANDOFF_STAGE = $(if $(filter $(abspath $(ECO_RESULTS)),$(abspath $(HANDOFF_SOURCE))),eco,\
+	$(if $(filter $(abspath $(FLOW_RESULTS)),$(abspath $(HANDOFF_SOURCE))),final))
+handoff: $(HANDOFF_STAGE)
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	for session in "tt func" "ss func" "ff func" "tt shift" "tt capture"; do \
 		set -- $$session; \
-		HANDOFF_CORNER=$$1 HANDOFF_MODE=$$2 HANDOFF_DIR=$(HANDOFF_DIR) $(ORFS) run \
-			RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$1_$$2 > /dev/null 2>&1; \
-		grep -q "^handoff: $$1 $$2 written" $(FLOW_LOGS)/handoff_$$1_$$2.log || exit 1; \
+		HANDOFF_SOURCE=$(abspath $(HANDOFF_SOURCE)) HANDOFF_CORNER=$$1 HANDOFF_MODE=$$2 HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
+			$(ORFS) NUM_CORES=4 run RUN_SCRIPT=$(FLOW_ROOT)/flow/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$1_$$2 > /dev/null 2>&1; \
+		grep -q "^handoff: $$1 $$2 written" $(FLOW_LOGS)/handoff_$$1_$$2.log || { echo "handoff: see $(FLOW_LOGS)/handoff_$$1_$$2.log"; exit 1; }; \
 	done
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/tenon_cwf.gds
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/tenon_cwf.spef
-	cp $(FLOW_RESULTS)/tenon_cwf.pin_order $(HANDOFF_DIR)/tenon_cwf.pin_order
+	cp $(HANDOFF_SOURCE)/6_final.gds $(HANDOFF_DIR)/tenon_cwf.gds
+	cp $(HANDOFF_SOURCE)/6_final.spef $(HANDOFF_DIR)/tenon_cwf.spef
+	cp $(FLOW_ROOT)/flow/tenon_cwf.pin_order $(HANDOFF_DIR)/tenon_cwf.pin_order
+	cp $(HANDOFF_SOURCE)/tenon_cwf.scan_chains $(HANDOFF_DIR)/tenon_cwf.scan_chains
 	ls -l $(HANDOFF_DIR)
+	$(HANDOFF_PYTHON) $(FLOW_ROOT)/scripts/check_handoff.py --layers $(HANDOFF_LAYERS) $(HANDOFF_DIR)
+
+# The cross-check must fail on copies of the views with a planted fault each.
+HANDOFF_FAULTS ?= $(FLOW_ROOT)/build/handoff_faults
+handoff-faults:
+	$(HANDOFF_PYTHON) $(FLOW_ROOT)/tests/cases/handoff_bad/break.py $(HANDOFF_DIR) $(HANDOFF_FAULTS)
+	for fault in $(HANDOFF_FAULTS)/*/; do \
+		name=$$(basename $$fault); \
+		grep -q "^$$name: " $(FLOW_ROOT)/tests/cases/handoff_bad/expected.txt || { echo "no expected message for $$name"; exit 1; }; \
+		! $(HANDOFF_PYTHON) $(FLOW_ROOT)/scripts/check_handoff.py --layers $(HANDOFF_LAYERS) $$fault \
+			> $(HANDOFF_FAULTS)/$$name.out || { echo "handoff-faults: $$name passed"; exit 1; }; \
+		grep "^$$name: " $(FLOW_ROOT)/tests/cases/handoff_bad/expected.txt | \
+		while read -r line; do \
+			grep -qF -- "$${line#$$name: }" $(HANDOFF_FAULTS)/$$name.out || { echo "not reported: $$line"; exit 1; }; \
+		done || exit 1; \
+	done
+	echo "handoff-faults: every planted fault reported"
 
 # any other ORFS target, such as orfs-do-3_3_place_gp
 orfs-%:

@@ -81,3 +81,4 @@ foreach inst [concat {*}[dict values $pairs] $row_copies] {
   utl::info FLW 914 [format "%s at %.3f %.3f %s" [$inst getName] [expr {double([$box xMin]) / $dbu}] \
     [expr {double([$box yMin]) / $dbu}] [$inst getOrient]]
 }
+

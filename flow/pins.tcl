@@ -1,7 +1,6 @@
 # Pin placement. The pass-through bus enters on the west edge and leaves on the
-# east edge, bit i of pt_in and of pt_out at the same height, in the order that
-# the pin-order file records. place_pins then spreads the other groups along
-# their edges.
+# east edge, each bit at the height that the committed pin-order file gives it.
+# place_pins then spreads the other groups along their edges.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -10,33 +9,27 @@ set die_width [expr {double([$die xMax]) / $dbu}]
 set die_height [expr {double([$die yMax]) / $dbu}]
 
 # pass-through bus, south to north
-set bus_pins {}
-for {set bit 0} {$bit < 256} {incr bit} {
-  lappend bus_pins [list "pt_in_data\[$bit\]" "pt_out_data\[$bit\]"]
-}
-for {set bit 0} {$bit < 32} {incr bit} {
-  lappend bus_pins [list "pt_in_side\[$bit\]" "pt_out_side\[$bit\]"]
-}
-
-# Pins sit on M4 tracks, a whole number of tracks apart, over the middle of the edge.
-set track 0.048
-set track_offset 0.012
-set edge_margin 5.0
-set pitch [expr {floor(($die_height - 2 * $edge_margin) / [llength $bus_pins] / $track) * $track}]
-set first [expr {round(($die_height - $pitch * ([llength $bus_pins] - 1)) / 2.0 / $track) * $track + $track_offset}]
-
-set order [open $::env(PIN_ORDER_FILE) w]
-puts $order "# written by flow/pins.tcl: pass-through pins from south to north, in um"
-puts $order "# west_pin east_pin layer y"
-set y $first
-foreach pair $bus_pins {
-  lassign $pair west east
-  place_pin -pin_name $west -layer M4 -location [list 0 $y] -force_to_die_boundary
-  place_pin -pin_name $east -layer M4 -location [list $die_width $y] -force_to_die_boundary
-  puts $order [format "%s %s M4 %.3f" $west $east $y]
-  set y [expr {$y + $pitch}]
+set order [open $::env(PIN_ORDER_FILE)]
+set pairs 0
+foreach line [split [read $order] "\n"] {
+  if {[string match #* $line] || [string trim $line] eq ""} {
+    continue
+  }
+  if {![regexp {^(\S+) (\S+) (M\d) ([0-9.]+)$} $line -> west east layer y]} {
+    error "pins: line of $::env(PIN_ORDER_FILE) not understood: $line"
+  }
+  if {$y <= 0 || $y >= $die_height} {
+    error "pins: $west and $east at y $y um lie off the $die_height um edge"
+  }
+  place_pin -pin_name $west -layer $layer -location [list 0 $y] -force_to_die_boundary
+  place_pin -pin_name $east -layer $layer -location [list $die_width $y] -force_to_die_boundary
+  incr pairs
 }
 close $order
+puts "pins: $pairs pass-through pairs placed from $::env(PIN_ORDER_FILE)"
+
+# copy beside the results, for the ECO variant and the hand-off
+file copy -force $::env(PIN_ORDER_FILE) $::env(RESULTS_DIR)/tenon_cwf.pin_order
 
 # north and south groups
 set north {}
@@ -53,4 +46,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 set_io_pin_constraint -pin_names $north -region top:*
-set_io_pin_constraint -pin_names $south -region bottom:*
+# The output stream sits at the middle of the south edge, under the output formatter, which the
+# pin placer otherwise drew east with its pins (r10).
+set south_middle [expr {$die_width / 2.0}]
+set_io_pin_constraint -pin_names $south -region [format "bottom:%.2f-%.2f" [expr {$south_middle - 40.0}] [expr {$south_middle + 40.0}]]

@@ -5,6 +5,10 @@
 # data inverts at every flop. Both stages of a synchronizer go into the chain
 # together, first stage ahead, so that no chain ends on a first stage.
 
+# pass-through flops into their strips, and register clones, before the chains are drawn
+source $::env(PROJECT_ROOT)/flow/pt_strips.tcl
+source $::env(PROJECT_ROOT)/flow/clone_registers.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)

@@ -277,14 +277,15 @@ module fill_ctrl #(
     logic       last;
   } step_t;
 
+  // The stages are packed and the step is a concatenation in field order, because Icarus reads neither
+  // a field of an unpacked struct array nor an assignment pattern with member names.
   logic  step_valid;
   step_t step;
   logic  [3:1] stage_valid;
-  step_t stage [3:1];
+  step_t [3:1] stage;
 
   assign step_valid = pair_issue | step_second;
-  assign step = '{half: step_second, lead: pair_lead, lead_row: pair_lead_row, word: pair_word, mid: pair_mid,
-                  mid_row: pair_mid_row, buffer: pair_buffer, last: pair_last};
+  assign step = {step_second, pair_lead, pair_lead_row, pair_word, pair_mid, pair_mid_row, pair_buffer, pair_last};
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -424,10 +425,14 @@ module fill_ctrl #(
     .gated_clk  (write_clk)
   );
 
-  always_ff @(posedge write_clk) begin
-    for (int k = 0; k < 4; k++) begin
+  // a generate loop, since Icarus rejects a select inside a packed element with a procedural loop index
+  for (genvar k = 0; k < 4; k++) begin : g_write_word
+    always_ff @(posedge write_clk) begin
       write_word[k] <= {write_pixels[k][30], 8'b0, write_pixels[k][29:0]};
     end
+  end
+
+  always_ff @(posedge write_clk) begin
     write_address <= {result_tag[9:6], result_tag[5:2]};
   end
 

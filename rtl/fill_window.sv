@@ -49,8 +49,10 @@ module fill_window #(
     .gated_clk  (lead_clk)
   );
 
-  always_ff @(posedge lead_clk) begin
-    for (int k = 0; k < 4; k++) begin
+  // Loops that select inside a packed element are generate loops, because Icarus rejects such a select
+  // with a procedural loop index.
+  for (genvar k = 0; k < 4; k++) begin : g_lead
+    always_ff @(posedge lead_clk) begin
       lead_pixels[k] <= {fill_bank_rdata[k][38], fill_bank_rdata[k][29:0]};
     end
   end
@@ -96,8 +98,8 @@ module fill_window #(
     .gated_clk  (window_clk)
   );
 
-  always_ff @(posedge window_clk) begin
-    for (int row = 0; row < 3; row++) begin
+  for (genvar row = 0; row < 3; row++) begin : g_window
+    always_ff @(posedge window_clk) begin
       window[row] <= {incoming[row][0], carry[row], window[row][3:2]};
       carry[row]  <= incoming[row][1];
     end
@@ -148,20 +150,21 @@ module fill_window #(
   assign column_inside[2] = ((center_column + 7'd1) < col_limit);
   assign column_inside[3] = ((center_column + 7'd2) < col_limit);
 
-  // neighbour offsets, NW N NE W E SW S SE
-  localparam int NEIGHBOR_ROW [8]    = '{0, 0, 0, 1, 1, 2, 2, 2};
-  localparam int NEIGHBOR_COLUMN [8] = '{-1, 0, 1, -1, 1, -1, 0, 1};
+  // Neighbour positions in the window, two bits each for NW N NE W E SW S SE from bit 0 up. The column counts from
+  // the one left of the center pixel, so offsets -1 to 1 become 0 to 2. Flat vectors, because Icarus reads no
+  // array parameters.
+  localparam logic [15:0] NEIGHBOR_ROW    = {2'd2, 2'd2, 2'd2, 2'd1, 2'd1, 2'd0, 2'd0, 2'd0};
+  localparam logic [15:0] NEIGHBOR_COLUMN = {2'd2, 2'd1, 2'd0, 2'd2, 2'd0, 2'd2, 2'd1, 2'd0};
 
   logic [1:0]      center_inside;
   logic [1:0][7:0] neighbor_inside;
 
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      center_inside[p] = row_inside[1] & column_inside[1 + p];
-      for (int k = 0; k < 8; k++) begin
-        neighbor_inside[p][k] = center_inside[p] & row_inside[NEIGHBOR_ROW[k]]
-                                & column_inside[1 + p + NEIGHBOR_COLUMN[k]];
-      end
+  for (genvar p = 0; p < 2; p++) begin : g_inside
+    assign center_inside[p] = row_inside[1] & column_inside[1 + p];
+
+    for (genvar k = 0; k < 8; k++) begin : g_neighbor
+      assign neighbor_inside[p][k] = center_inside[p] & row_inside[NEIGHBOR_ROW[2 * k +: 2]]
+                                     & column_inside[p + NEIGHBOR_COLUMN[2 * k +: 2]];
     end
   end
 
@@ -195,15 +198,14 @@ module fill_window #(
   logic [1:0][30:0]      position_center;
   logic [1:0][7:0][30:0] position_neighbors;
 
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      position_center[p]     = window[1][1 + p];
-      position_center[p][30] = window[1][1 + p][30] & center_mask[p];
-      for (int k = 0; k < 8; k++) begin
-        position_neighbors[p][k]     = window[NEIGHBOR_ROW[k]][1 + p + NEIGHBOR_COLUMN[k]];
-        position_neighbors[p][k][30] = window[NEIGHBOR_ROW[k]][1 + p + NEIGHBOR_COLUMN[k]][30]
-                                       & neighbor_mask[p][k];
-      end
+  for (genvar p = 0; p < 2; p++) begin : g_position
+    assign position_center[p] = {window[1][1 + p][30] & center_mask[p], window[1][1 + p][29:0]};
+
+    for (genvar k = 0; k < 8; k++) begin : g_neighbor
+      localparam int ROW    = NEIGHBOR_ROW[2 * k +: 2];
+      localparam int COLUMN = p + NEIGHBOR_COLUMN[2 * k +: 2];
+
+      assign position_neighbors[p][k] = {window[ROW][COLUMN][30] & neighbor_mask[p][k], window[ROW][COLUMN][29:0]};
     end
   end
 

@@ -91,9 +91,14 @@ module out_format #(
     .gated_clk  (output_clk)
   );
 
+  // Oldest stored beat, taken out whole because Icarus rejects a select inside a variably indexed element.
+  logic [60:0] stored_beat;
+
+  assign stored_beat = entry[read_index];
+
   always_ff @(posedge output_clk) begin
     if (stored) begin
-      out_data <= entry[read_index][59:0];
+      out_data <= stored_beat[59:0];
     end else begin
       out_data <= beat_data;
     end
@@ -105,7 +110,7 @@ module out_format #(
     if (reset) begin
       out_last <= 1'b0;
     end else if (output_free & (stored | beat_valid)) begin
-      out_last <= stored ? entry[read_index][60] : beat_last;
+      out_last <= stored ? stored_beat[60] : beat_last;
     end
   end
 

@@ -155,8 +155,9 @@ module warp_unit #(
     .gated_clk  (issue_clk)
   );
 
-  always_ff @(posedge issue_clk) begin
-    for (int k = 0; k < 2; k++) begin
+  // a generate loop, since Icarus rejects a select inside a packed element with a procedural loop index
+  for (genvar k = 0; k < 2; k++) begin : g_issue
+    always_ff @(posedge issue_clk) begin
       issue_bank[k]    <= target_column[k][1:0];
       issue_address[k] <= {target_row, target_column[k][5:2]};
       issue_pixel[k]   <= target_pixel[k];
@@ -301,10 +302,14 @@ module warp_unit #(
     assign next_address = stage_address[1];
 
     for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_compare
+      // Icarus cannot read a field of an element of an unpacked struct array, so the entry is copied first.
+      word_t compared_word;
+
+      assign compared_word   = entry_word[i];
       assign match_ahead[i]  = entry_write[i]
                              ? (merge_address == next_address)
                              : entry_valid[i] & ~(drain_fire[b] & drain_select[i]) & (entry_address[i] == next_address);
-      assign entry_larger[i] = merge_pixel.disparity > entry_word[i].disparity;
+      assign entry_larger[i] = merge_pixel.disparity > compared_word.disparity;
     end
 
     assign recent_ahead[0] = drain_fire[b] & (drain_address[b] == next_address);

@@ -1,7 +1,7 @@
 # Clock tree after clock tree synthesis, for one mode and one corner: insertion delay, skew and clock-path slew.
 # Environment: CHECK_DB, CHECK_MODE, CHECK_CORNER (slow or fast, Liberty from SLOW_LIB_FILES or FAST_LIB_FILES),
-# CHECK_SPEF (none: placement estimate), CHECK_SDC (default constraints/MODE.sdc), CLOCK_SKEW_LIMIT_PS and
-# CLOCK_INSERTION_LIMIT_PS.
+# CHECK_SPEF (none: placement estimate), CHECK_SDC (default constraints/MODE.sdc), CLOCK_SKEW_LIMIT_PS,
+# CLOCK_INSERTION_LIMIT_PS and MACRO_OFFSET_LIMIT_PS.
 
 set problems 0
 proc problem {message} {
@@ -15,7 +15,7 @@ proc finish {} {
   exit [expr {$::problems ? 1 : 0}]
 }
 
-foreach name {CHECK_DB CHECK_MODE CHECK_CORNER CLOCK_SKEW_LIMIT_PS CLOCK_INSERTION_LIMIT_PS} {
+foreach name {CHECK_DB CHECK_MODE CHECK_CORNER CLOCK_SKEW_LIMIT_PS CLOCK_INSERTION_LIMIT_PS MACRO_OFFSET_LIMIT_PS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     problem "$name is not set"
   }
@@ -156,29 +156,57 @@ if {[llength $stopped]} {
   problem "[llength $stopped] register clock pins get no clock edge, such as [lindex $stopped 0]"
 }
 
-# insertion delay and skew per clock
+# Insertion delay over every sink, skew over the flops, and the macros' early clock as an offset of its
+# own: each macro clock pin must arrive no later than the flops' mean and at most MACRO_OFFSET_LIMIT_PS
+# before it.
 foreach clock [all_clocks] {
   set name [get_property $clock full_name]
   if {![dict exists $sinks $name]} {
     problem "clock $name reaches no register"
     continue
   }
-  set arrivals [lsort -real -index 1 [dict get $sinks $name]]
+  set flops {}
+  set macros {}
+  foreach entry [dict get $sinks $name] {
+    set iterm [sta::sta_to_db_pin [get_pins [lindex $entry 0]]]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macros $entry
+    } else {
+      lappend flops $entry
+    }
+  }
+  set all [lsort -real -index 1 [concat $flops $macros]]
+  lassign [lindex $all end] late_pin late
+  if {$late > $::env(CLOCK_INSERTION_LIMIT_PS)} {
+    problem [format "clock %s: insertion delay %.1f ps at %s is over %s ps" $name $late $late_pin $::env(CLOCK_INSERTION_LIMIT_PS)]
+  }
+  if {[llength $flops] == 0} {
+    problem "clock $name reaches no flop"
+    continue
+  }
+  set flops [lsort -real -index 1 $flops]
   set total 0.0
-  foreach entry $arrivals {
+  foreach entry $flops {
     set total [expr {$total + [lindex $entry 1]}]
   }
-  lassign [lindex $arrivals 0] early_pin early
-  lassign [lindex $arrivals end] late_pin late
-  set skew [expr {$late - $early}]
-  puts [format "check_clocks: clock %s: %d sinks, insertion delay %.1f to %.1f ps (mean %.1f), skew %.1f ps" \
-    $name [llength $arrivals] $early $late [expr {$total / [llength $arrivals]}] $skew]
-  puts "check_clocks:   earliest $early_pin, latest $late_pin"
-  if {$late > $::env(CLOCK_INSERTION_LIMIT_PS)} {
-    problem [format "clock %s: insertion delay %.1f ps is over %s ps" $name $late $::env(CLOCK_INSERTION_LIMIT_PS)]
-  }
+  set mean [expr {$total / [llength $flops]}]
+  lassign [lindex $flops 0] early_pin early
+  lassign [lindex $flops end] flop_late_pin flop_late
+  set skew [expr {$flop_late - $early}]
+  puts [format "check_clocks: clock %s: %d flops, insertion delay %.1f to %.1f ps (mean %.1f), skew %.1f ps; latest sink %.1f ps" \
+    $name [llength $flops] $early $flop_late $mean $skew $late]
+  puts "check_clocks:   earliest $early_pin, latest $flop_late_pin"
   if {$skew > $::env(CLOCK_SKEW_LIMIT_PS)} {
-    problem [format "clock %s: skew %.1f ps is over %s ps" $name $skew $::env(CLOCK_SKEW_LIMIT_PS)]
+    problem [format "clock %s: skew %.1f ps over the flops is over %s ps" $name $skew $::env(CLOCK_SKEW_LIMIT_PS)]
+  }
+  foreach entry $macros {
+    lassign $entry pin arrival
+    set offset [expr {$mean - $arrival}]
+    puts [format "check_clocks:   macro %s at %.1f ps, %.1f ps before the flops' mean" $pin $arrival $offset]
+    if {$offset < 0 || $offset > $::env(MACRO_OFFSET_LIMIT_PS)} {
+      problem [format "clock %s: macro %s clocked %.1f ps before the flops' mean, outside 0 to %s ps" \
+        $name $pin $offset $::env(MACRO_OFFSET_LIMIT_PS)]
+    }
   }
 }
 

@@ -127,24 +127,34 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# pass-through order: bit i of pt_in and pt_out at one height, as the pin-order file says
+# pass-through order: bit i of pt_in and pt_out at the height and on the layer that the committed
+# pin-order file gives
 set heights {}
-set order [open $::env(RESULTS_DIR)/tenon_cwf.pin_order]
+set order [open $::env(PIN_ORDER_FILE)]
 foreach line [split [read $order] "\n"] {
-  if {[regexp {^(\S+) (\S+) (\S+) ([0-9.]+)$} $line -> west east layer y]} {
-    foreach name [list $west $east] {
-      set bterm [$block findBTerm $name]
-      if {$bterm eq "NULL"} {
-        problem "pin-order file names $name, which the design lacks"
-        continue
-      }
-      set box [[lindex [$bterm getBPins] 0] getBBox]
-      if {abs([um [expr {([$box yMin] + [$box yMax]) / 2}]] - $y) > 0.05} {
-        problem "pin $name is at y [format %.3f [um [expr {([$box yMin] + [$box yMax]) / 2}]]], the pin-order file says $y"
-      }
-    }
-    lappend heights $y
+  if {[string match #* $line] || [string trim $line] eq ""} {
+    continue
   }
+  if {![regexp {^(\S+) (\S+) (\S+) ([0-9.]+)$} $line -> west east layer y]} {
+    problem "pin-order file line not understood: $line"
+    continue
+  }
+  foreach name [list $west $east] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+      problem "pin-order file names $name, which the design lacks or has not placed"
+      continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set centre [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {abs($centre - $y) > 0.0005} {
+      problem "pin $name is at y [format %.3f $centre], the pin-order file says $y"
+    }
+    if {[[$box getTechLayer] getName] ne $layer} {
+      problem "pin $name is on [[$box getTechLayer] getName], the pin-order file says $layer"
+    }
+  }
+  lappend heights $y
 }
 close $order
 if {[llength $heights] != 288 || $heights ne [lsort -real $heights]} {

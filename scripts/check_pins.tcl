@@ -1,5 +1,5 @@
 # Pass-through pin order and heights against the pin-order file (check_floorplan.tcl checks the edges).
-# Environment: CHECK_DB (the .odb), PIN_ORDER_FILE (default tenon_cwf.pin_order beside the database).
+# Environment: CHECK_DB (the .odb), PIN_ORDER_FILE (default the committed flow/tenon_cwf.pin_order).
 
 set problems 0
 proc problem {message} {
@@ -18,7 +18,7 @@ if {![info exists ::env(CHECK_DB)] || ![file exists $::env(CHECK_DB)]} {
   finish
 }
 set order_file [expr {[info exists ::env(PIN_ORDER_FILE)] ? $::env(PIN_ORDER_FILE) :
-                      "[file dirname $::env(CHECK_DB)]/tenon_cwf.pin_order"}]
+                      "[file dirname [file dirname [file normalize [info script]]]]/flow/tenon_cwf.pin_order"}]
 if {![file exists $order_file]} {
   problem "pin-order file $order_file is missing"
   finish
@@ -49,7 +49,7 @@ foreach line [split [read $file] "\n"] {
     problem "pin-order file line not understood: $line"
     continue
   }
-  lappend pairs [list $west $east $layer]
+  lappend pairs [list $west $east $layer $y]
   foreach name [list $west $east] {
     dict incr listed $name
   }
@@ -82,7 +82,7 @@ dict for {name count} $listed {
 set west_heights {}
 set east_heights {}
 foreach pair $pairs {
-  lassign $pair west east layer
+  lassign $pair west east layer y
   set places {}
   foreach name [list $west $east] {
     set bterm [$block findBTerm $name]
@@ -96,6 +96,9 @@ foreach pair $pairs {
     }
     if {[lindex $place 1] ne $layer} {
       problem "pin $name is on [lindex $place 1], the pin-order file says $layer"
+    }
+    if {[lindex $place 0] != round($y * $dbu)} {
+      problem [format "pin %s is at y %.3f um, the pin-order file says %s" $name [expr {double([lindex $place 0]) / $dbu}] $y]
     }
     dict set places $name [lindex $place 0]
   }

@@ -6,23 +6,30 @@ OWN_WORK ?= build/own
 OWN_ODB ?= $(FLOW_RESULTS)/6_final.odb
 OWN_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 OWN_SYNTH ?= $(FLOW_RESULTS)/1_2_yosys.v
+OWN_DEF ?= $(FLOW_RESULTS)/6_final.def
 OWN_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 
-# The specification states no bound on insertion delay or skew. We hold the tree to the planned
-# insertion delay of about 300 ps with 100 ps of room, and the skew to 5% of the 1 ns core period.
+# Bounds of the specification, section Clock tree
 CLOCK_INSERTION_LIMIT_PS ?= 400
-CLOCK_SKEW_LIMIT_PS ?= 50
+CLOCK_SKEW_LIMIT_PS ?= 80
+MACRO_OFFSET_LIMIT_PS ?= 120
 
 .PHONY: own-checks own-scan own-reset own-vt own-pins own-clocks own-floorplan
 .PHONY: own-faults own-scan-broken own-reset-enable-x own-vt-low own-pins-swapped
 
-own-checks: own-scan own-reset own-vt own-pins own-clocks own-floorplan
+own-checks: own-scan own-reset own-reset-rtl own-vt own-pins own-clocks own-floorplan own-passthrough
 
 own-scan:
 	scripts/scan_shift.sh --odb $(OWN_ODB) --work $(OWN_WORK)/scan
 
 own-reset:
 	scripts/reset_4state.sh --netlist $(OWN_SYNTH) --work $(OWN_WORK)/reset
+
+.PHONY: own-reset-rtl own-reset-rtl-enable-x
+
+# the source files of design.json, as integrators simulate them
+own-reset-rtl:
+	scripts/reset_4state.sh --rtl --work $(OWN_WORK)/reset_rtl
 
 own-vt:
 	CHECK_DB=$(OWN_ODB) $(OWN_OPENROAD) scripts/check_vt.tcl
@@ -48,6 +55,7 @@ own-clocks:
 			CHECK_DB=$(abspath $(OWN_ODB)) CHECK_SPEF=$(if $(OWN_SPEF),$(abspath $(OWN_SPEF))) \
 			CHECK_MODE=$$mode CHECK_CORNER=$$corner \
 			CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
+			MACRO_OFFSET_LIMIT_PS=$(MACRO_OFFSET_LIMIT_PS) \
 			$(ORFS) NUM_CORES=4 LOG_DIR=$(abspath $(OWN_WORK))/clocks run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_clocks.tcl \
 				RUN_LOG_NAME_STEM=$$stem > /dev/null 2>&1; \
 			grep '^check_clocks:' $(OWN_WORK)/clocks/$$stem.log | grep -v '^check_clocks: [0-9]* problems'; \
@@ -57,7 +65,7 @@ own-clocks:
 	exit $$status
 
 # Each of these plants one fault and must fail; own-faults passes only when all of them do.
-own-faults: own-scan-broken own-reset-enable-x own-vt-low own-pins-swapped
+own-faults: own-scan-broken own-reset-enable-x own-reset-rtl-enable-x own-passthrough-detour own-vt-low own-pins-swapped
 
 own-scan-broken:
 	! scripts/scan_shift.sh --odb $(OWN_ODB) --break-chain 3 --work $(OWN_WORK)/scan_broken
@@ -71,12 +79,43 @@ own-reset-enable-x:
 	gate=$$(sed -n 's/^reset_4state: enable of \(.*\) held at X.*/\1/p' $(OWN_WORK)/reset_enable_x.out); \
 	grep -qF "gated clock of $$gate is unknown" $(OWN_WORK)/reset_enable_x.out
 
+own-reset-rtl-enable-x:
+	mkdir -p $(OWN_WORK)
+	! scripts/reset_4state.sh --rtl --enable-x --work $(OWN_WORK)/reset_rtl_enable_x \
+		> $(OWN_WORK)/reset_rtl_enable_x.out
+	cat $(OWN_WORK)/reset_rtl_enable_x.out
+	gate=$$(sed -n 's/^reset_4state: enable of \(.*\) held at X.*/\1/p' $(OWN_WORK)/reset_rtl_enable_x.out); \
+	grep -qF "gated clock of $$gate is unknown" $(OWN_WORK)/reset_rtl_enable_x.out
+
 own-vt-low:
 	! CHECK_DB=$(OWN_ODB) SLVT_LIMIT_PCT=5 $(OWN_OPENROAD) scripts/check_vt.tcl
 
+# Two east pins swapped in a copy of the committed pin-order file: the edge's order must be reported.
 own-pins-swapped:
 	mkdir -p $(OWN_WORK)
 	awk '$$2 == "pt_out_data[5]" { $$2 = "pt_out_data[9]"; print; next } \
 	     $$2 == "pt_out_data[9]" { $$2 = "pt_out_data[5]" } { print }' \
-		$(dir $(OWN_ODB))tenon_cwf.pin_order > $(OWN_WORK)/swapped.pin_order
-	! CHECK_DB=$(OWN_ODB) PIN_ORDER_FILE=$(OWN_WORK)/swapped.pin_order $(OWN_OPENROAD) scripts/check_pins.tcl
+		$(FLOW_ROOT)/flow/tenon_cwf.pin_order > $(OWN_WORK)/swapped.pin_order
+	! CHECK_DB=$(OWN_ODB) PIN_ORDER_FILE=$(OWN_WORK)/swapped.pin_order $(OWN_OPENROAD) scripts/check_pins.tcl \
+		> $(OWN_WORK)/pins_swapped.out
+	cat $(OWN_WORK)/pins_swapped.out
+	grep -qF "east edge out of the pin-order file's order: pt_out_data[5] stands where pt_out_data[9] should" \
+		$(OWN_WORK)/pins_swapped.out
+
+.PHONY: own-passthrough own-passthrough-detour
+
+# Bus route over the bank row, read from the routed DEF because this OpenROAD's odb has no wire shapes in Tcl
+PASSTHROUGH_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+
+own-passthrough:
+	mkdir -p $(OWN_WORK)
+	scripts/check_passthrough.py --def $(OWN_DEF) --lef $(PASSTHROUGH_LEF) --report $(OWN_WORK)/passthrough.txt
+
+# Bit 1 of the excerpt runs north of the row, so it must be named.
+own-passthrough-detour:
+	mkdir -p $(OWN_WORK)
+	! scripts/check_passthrough.py --def tests/cases/passthrough_detour/detour.def --lef $(PASSTHROUGH_LEF) --bits 2 \
+		> $(OWN_WORK)/passthrough_detour.out
+	cat $(OWN_WORK)/passthrough_detour.out
+	grep -q '^check_passthrough: pt_in_data\[1\] runs .* north' $(OWN_WORK)/passthrough_detour.out
+	! grep -q '^check_passthrough: pt_in_data\[0\] ' $(OWN_WORK)/passthrough_detour.out

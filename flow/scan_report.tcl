@@ -1,0 +1,63 @@
+# Scan links against the clock tree. On its own it reads $RESULTS_DIR/4_cts.odb, or SCAN_REPORT_DB.
+
+proc scan_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# links, links across clock nets, links with buffers, buffers on links
+proc scan_link_counts {} {
+  set links 0
+  set across 0
+  set buffered 0
+  set buffers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set scan_input [$inst findITerm SI]
+    if {$scan_input eq "NULL" || [$scan_input getNet] eq "NULL"} {
+      continue
+    }
+    set net [$scan_input getNet]
+    set on_link 0
+    set source ""
+    for {set depth 0} {$depth < 64} {incr depth} {
+      set driver [scan_driver $net]
+      if {$driver eq ""} {
+        break
+      }
+      set driver_inst [$driver getInst]
+      if {[[$driver getMTerm] getName] eq "QN"} {
+        set source $driver_inst
+        break
+      }
+      set input [$driver_inst findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        break
+      }
+      incr on_link
+      set net [$input getNet]
+    }
+    if {$source eq ""} {
+      continue
+    }
+    incr links
+    if {[[$source findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} {
+      incr across
+    }
+    if {$on_link > 0} {
+      incr buffered
+      incr buffers $on_link
+    }
+  }
+  return [list $links $across $buffered $buffers]
+}
+
+if {[[ord::get_db] getChip] eq "NULL"} {
+  set database [expr {[info exists ::env(SCAN_REPORT_DB)] ? $::env(SCAN_REPORT_DB) : "$::env(RESULTS_DIR)/4_cts.odb"}]
+  read_db $database
+  lassign [scan_link_counts] links across buffered buffers
+  utl::info FLW 967 "$database: $links scan links, $across across clock nets, $buffered with $buffers buffers"
+}
