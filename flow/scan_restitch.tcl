@@ -3,6 +3,7 @@
 source $::env(PROJECT_ROOT)/flow/scan_report.tcl
 
 set block [ord::get_db_block]
+set placed_file $::env(RESULTS_DIR)/tenon_cwf.scan_chains_placed
 set record_file $::env(RESULTS_DIR)/tenon_cwf.scan_chains
 
 proc restitch_plain {name} {
@@ -55,7 +56,7 @@ foreach inst [$block getInsts] {
 
 # chains as recorded
 set chains {}
-set listing [open $record_file]
+set listing [open $placed_file]
 foreach line [split [read $listing] "\n"] {
   if {[string match #* $line] || [string trim $line] eq ""} {
     continue

@@ -210,4 +210,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend lengths [llength $order]
 }
 close $record
+
+# The clock-tree stage re-stitches the chains from this copy, which stays as placement left it when
+# that stage runs again.
+file copy -force $::env(RESULTS_DIR)/tenon_cwf.scan_chains $::env(RESULTS_DIR)/tenon_cwf.scan_chains_placed
 utl::info FLW 922 "stitched $total flops into $chains chains of [join $lengths {, }]"
