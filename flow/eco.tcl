@@ -1,5 +1,5 @@
 # ECO on the routed database: clock leaf nets split to the fanout limit, hold repaired on extracted
-# parasitics at SS, TT and FF, then the touched nets and their neighbours routed again and the rows refilled.
+# parasitics at SS, TT and FF, then the touched nets routed again and the rows refilled.
 # Environment: ECO_SOURCE (the routed flow's results folder), RESULTS_DIR (this variant's) and, where it
 # exists, ECO_ROUTING_REPORT (sign-off's routing report on the source).
 
@@ -163,54 +163,101 @@ foreach inst $changed {
 }
 set touched [dict size $reroute]
 
-# A pin next to a new or moved cell can be left without an access point by wires that the router
-# keeps, and detailed routing then stops with DRT-1231 (r11). The nets of every standard cell within
-# one row and half a micron of a changed cell are routed again as well.
-set reach_x [expr {$dbu / 2}]
-set reach_y [[[lindex [$block getRows] 0] getSite] getHeight]
-set bin [expr {2 * $dbu}]
-set bins [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+# Some pins (the D, SI and SE pins of SDFHx1) have a bar on M2, and a kept wire can land anywhere on it.
+# Where a routing worker's box holds such a landing but none of the pin's access points, detailed
+# routing stops with DRT-1231 (r11, r12). Kept nets that land on a routing-layer pin shape away from the
+# pin's preferred access point are routed again. Access points are stored already oriented, so only
+# the pin shapes are flipped with their cell.
+proc on_cell {inst x y} {
+  lassign [$inst getLocation] left bottom
+  set master [$inst getMaster]
+  switch [$inst getOrient] {
+    R0 { return [list [expr {$left + $x}] [expr {$bottom + $y}]] }
+    MX { return [list [expr {$left + $x}] [expr {$bottom + [$master getHeight] - $y}]] }
+    MY { return [list [expr {$left + [$master getWidth] - $x}] [expr {$bottom + $y}]] }
+    R180 { return [list [expr {$left + [$master getWidth] - $x}] [expr {$bottom + [$master getHeight] - $y}]] }
+  }
+  return {}
+}
+set lowest [[[ord::get_db_tech] findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+set pin_shapes [dict create]
+set landed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $reroute [$net getName]]} {
     continue
   }
-  set box [$inst getBBox]
-  for {set i [expr {[$box xMin] / $bin}]} {$i <= [$box xMax] / $bin} {incr i} {
-    for {set j [expr {[$box yMin] / $bin}]} {$j <= [$box yMax] / $bin} {incr j} {
-      dict lappend bins $i,$j $inst
-    }
-  }
-}
-set neighbours [dict create]
-foreach inst $changed {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach_x}]
-  set x1 [expr {[$box xMax] + $reach_x}]
-  set y0 [expr {[$box yMin] - $reach_y}]
-  set y1 [expr {[$box yMax] + $reach_y}]
-  for {set i [expr {$x0 / $bin}]} {$i <= $x1 / $bin} {incr i} {
-    for {set j [expr {$y0 / $bin}]} {$j <= $y1 / $bin} {incr j} {
-      if {![dict exists $bins $i,$j]} {
-        continue
-      }
-      foreach other [dict get $bins $i,$j] {
-        set near [$other getBBox]
-        if {[$near xMax] >= $x0 && [$near xMin] <= $x1 && [$near yMax] >= $y0 && [$near yMin] <= $y1} {
-          dict set neighbours [$other getName] $other
+  set pads {}
+  set points {}
+  set off_access 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set key [[$inst getMaster] getName]/[[$iterm getMTerm] getName]
+    if {![dict exists $pin_shapes $key]} {
+      set boxes {}
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          if {$layer ne "NULL" && [$layer getRoutingLevel] >= $lowest} {
+            lappend boxes [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
         }
       }
+      dict set pin_shapes $key $boxes
+    }
+    if {[dict get $pin_shapes $key] eq {}} {
+      continue
+    }
+    foreach box [dict get $pin_shapes $key] {
+      lassign $box layer x0 y0 x1 y1
+      set low [on_cell $inst $x0 $y0]
+      set high [on_cell $inst $x1 $y1]
+      if {$low eq {}} {
+        set off_access 1
+        continue
+      }
+      lappend pads [list $layer {*}[lsort -integer [list [lindex $low 0] [lindex $high 0]]] \
+        {*}[lsort -integer [list [lindex $low 1] [lindex $high 1]]]]
+    }
+    lassign [$inst getLocation] left bottom
+    foreach access [$iterm getPrefAccessPoints] {
+      lassign [$access getPoint] x y
+      lappend points [list [expr {$left + $x}] [expr {$bottom + $y}]]
     }
   }
-}
-dict for {name inst} $neighbours {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set reroute [$net getName] $net
+  if {$pads eq {} && !$off_access} {
+    continue
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  while {!$off_access} {
+    set op [$decoder next]
+    if {$op == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[[$decoder getTechVia] getBottomLayer] getName]
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      set layer [[[$decoder getVia] getBottomLayer] getName]
+    } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                         $odb::dbWireDecoder_VWIRE $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+      set layer [[$decoder getLayer] getName]
+    } else {
+      continue
+    }
+    lassign [$decoder getPoint] x y
+    foreach pad $pads {
+      lassign $pad pad_layer x0 x1 y0 y1
+      if {$layer eq $pad_layer && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1 && [list $x $y] ni $points} {
+        set off_access 1
+        break
+      }
     }
   }
+  if {$off_access} {
+    dict set reroute [$net getName] $net
+    incr landed
+  }
 }
-set beside [expr {[dict size $reroute] - $touched}]
 
 # Nets that sign-off's router check flagged on the source, such as the corner-spacing marker of r10
 # between a clock net with a double-spacing rule and its neighbour.
@@ -240,7 +287,7 @@ dict for {name net} $reroute {
   }
 }
 utl::info FLW 942 "$twins clock buffers split, [llength $changed] cells new or moved,\
-  [dict size $reroute] nets to route again: $touched touched, $beside beside them, $flagged from the routing report"
+  [dict size $reroute] nets to route again: $touched touched, $landed landing on pin bars, $flagged from the routing report"
 global_route -end_incremental
 
 write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb

@@ -20,6 +20,10 @@ r09   d82ace2   2       detailed route     +3.9      0.0         0.0     0      
                         (stopped)
 r10   f7c64ba   2       sign-off           +8.5      0.0         -8.6    0         1      24,240
 r11   2618578   2       ECO route failed   n/a       n/a         n/a     n/a       n/a    24,240
+r12   d1ecc27   2       ECO route failed   n/a       n/a         n/a     n/a       n/a    24,240
+r13   d1ecc27   2       grid trials on     n/a       n/a         n/a     n/a       n/a    24,240
+                        r10's layout
+r14   628991f   2       R14_STAGE          R14_WNS   R14_TNS     R14_H   0         R14_D  24,240
 ====  ========  ======  =================  ========  ==========  ======  ========  =====  ============
 
 From r10 on the figures are sign-off's, on extracted parasitics; before that they are the flow's own view.

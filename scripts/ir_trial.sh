@@ -39,7 +39,7 @@ net=$(sed -n 's/^set ::so::net "\(.*\)"$/\1/p' "$setup")
     master=${change%%=*}
     watts=${change#*=}
     echo "foreach inst [[ord::get_db_block] getInsts] { if {[[\$inst getMaster] getName] eq \"$master\"} {"
-    echo "  set name [string map {\\\\ {}} [\$inst getName]]"
+    echo "  set name [string map [list [format %c 92] {}] [\$inst getName]]"
     echo "  dict set ::so::watts \$name [expr {[dict get \$::so::watts \$name] + $watts}]"
     echo "} }"
   done
