@@ -179,8 +179,11 @@ The fill latency is LL + 6 = 15 cycles for every word, row and pass, with or wit
 even LL it would be LL + 5 at two lanes. At one lane the two pixels of a step enter the lane one after the
 other, which gives LL + 6 for an odd LL and LL + 7 for an even one. The bound of 24 holds up to LL = 18 at two
 lanes and 17 at one. The center luma, the window registers and the weight-table flops fan out to every
-difference and lookup unit of their lane. We clone them from placed timing to keep every net at a fanout of
-24 or less.
+difference and lookup unit of their lane. The flow clones them once the first global placement has put
+their loads in place (``flow/clone_registers.tcl``): each register's loads are split by location into groups
+of at most 8 within 60 um, each group gets its own copy of the register with the same inputs, and the
+buffer trees that synthesis and repair had built on these nets are removed. The copies are scan flops and
+join the chains like any other.
 
 Every pixel pair carries its buffer bit and a last-pass bit down the pipeline, because the tail of one tile
 and the head of the next are in flight together. The lanes also carry a tag {row, column} from which the
@@ -323,7 +326,13 @@ the first stage of a synchronizer. The unit syntheses and the sizes of the regis
 (warp side 2,400, two lanes 2,200, output FIFO 1,400, five tile sets 1,100, pass-through 580, bank pairs 390,
 fill window and controller about 800, the rest about 300). The lane's lookup stage later added about 560,
 and run r05 has 10,005 scan flops, so a chain is 1,250 or 1,251 flops long and a load takes 12.5 us at
-100 MHz. A simulation of the scan netlist shifts a pattern through every chain.
+100 MHz. A simulation of the scan netlist shifts a pattern through every chain. Run r14 has 10,247 scan
+flops with the register clones, in chains of 1,280 or 1,281.
+
+Once the clock tree is built, each chain is re-stitched along it (``flow/scan_restitch.tcl``). A chain keeps
+its flops and ports, but its flops are ordered by the clock net that clocks them, each net's flops by
+location, so that a scan link rarely joins two branches of the tree and needs a hold buffer. In r14 this
+cut the links between flops on different clock nets from 6,495 to 1,272.
 
 scan_en reaches every scan flop's SE pin, 10,088 loads. The func constraints hold it at 0, and the resizer
 leaves a constant net alone, so the flow frees it for one repair just before the clock tree and buffers it to
@@ -481,10 +490,13 @@ Clock tree
 The tree is built from the clk pin on the north edge. The tree builder makes one tree for the flops and
 a second one for the clock gates, and balances the two only coarsely: in run r10 the flops behind the
 configuration sets' gates were clocked 34 ps before the ungated flops and those behind the bank pairs'
-request gates 37 ps after them, 105 ps apart in all at SS. Once the tree is built we therefore feed each
-clock gate from the ungated tree net at which its flops land closest to the ungated flops' mean arrival, and
-remove the gate tree's buffers that are left without loads. Clock nets with more than 24 sinks are split by a
-twin of their buffer on the same input, so the tree meets the fanout limit as built. Clock wires are routed on
+request gates 37 ps after them, 105 ps apart in all at SS. Once the tree is built, a clock gate whose flops
+land more than 10 ps before the ungated flops' mean arrival gets a chain of BUFx2 ahead of its clock input,
+as many as the difference divided by one buffer's delay, which is measured on the first such gate. A gate
+whose flops land late keeps its place. Moving each gate's input to the ungated tree net that would balance it
+was tried first and loaded the upper tree nets so much that some branches came 200 ps late (run record r14).
+Clock nets with more than 24 sinks are split by a twin of their buffer on the same input, so the tree meets
+the fanout limit as built. Clock wires are routed on
 M5 to M7 with the default spacing (a double-spacing rule gave one corner-spacing marker in r10 that the router
 and the checks read differently), and the tree uses LVT buffers.
 
@@ -504,8 +516,11 @@ lands nearest the core's mean arrival.
 The tree stage repairs setup and hold with the func constraints at SS, TT and FF. The paths between the
 register port and the core are timed for hold only in shift and capture, where both domains run on clk, so
 each test mode then gets a hold repair of its own on the clock-tree database, in a session with that mode's
-constraints (``flow/test_hold.tcl``). Hold is repaired to a margin of 10 ps: in r10 the last repair (at global
-route, no margin) left 148 endpoints at up to -8.6 ps at FF once sign-off had extracted the layout.
+constraints (``flow/test_hold.tcl``). Hold is repaired to a margin of 15 ps in func. The last repair, at
+global route, reads hold up to 10.3 ps better than sign-off does on the extracted layout: in r10 no margin
+left 148 endpoints at up to -8.6 ps at FF, and in r14 a margin of 10 ps left one at -0.3 ps. The test modes
+are repaired only at the clock tree, so they get 25 ps (r14 missed three scan links by up to 2.0 ps with
+10 ps).
 
 Bounds
 ------

@@ -78,9 +78,10 @@ export TENON_SDC = $(PROJECT_ROOT)/constraints/func.sdc
 # No double-spacing rule on clock wires: in r10 the router and the checks read the corner spacing of
 # such a wire differently (one M3 marker). The tree runs on M5 to M7, where it has room.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
-# In r10 the last repair (global route, margin 0) left hold at -8.6 ps at FF after extraction at
-# sign-off, and TT, not repaired, at -3.5 ps. The margin covers that difference.
-export HOLD_SLACK_MARGIN = 10
+# The last repair, at global route, reads hold up to 10.3 ps better than sign-off does on the
+# extracted layout (r10: margin 0 left -8.6 ps at FF; r14: margin 10 left -0.3 ps). The margin
+# covers that difference with 5 ps to spare.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # routing and finishing

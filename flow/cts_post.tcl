@@ -139,6 +139,32 @@ proc delay_gate {gate count} {
   }
 }
 
+# A gate whose flops land more than 20 ps late moves one level up its tree, to the input net of the
+# buffer that drives it, where it adds one small pin to a net that already carries that buffer. It may
+# then land early, and the delay chains below take it back. In r14, without this step, the bank pairs'
+# request registers stayed 49 ps late and one of them missed sign-off's port skew.
+lassign [branch_arrivals] ungated gated
+set target [mean $ungated]
+set raised 0
+dict for {gate_name arrivals} $gated {
+  if {[mean $arrivals] - $target <= 20.0} {
+    continue
+  }
+  set clock_input [[$block findInst $gate_name] findITerm CLK]
+  set driver [driver_of [$clock_input getNet]]
+  if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
+    continue
+  }
+  set parent [[$driver findITerm A] getNet]
+  $clock_input disconnect
+  $clock_input connect $parent
+  incr raised
+}
+utl::info FLW 955 "$raised late clock gates moved one level up their tree"
+if {$raised} {
+  estimate_parasitics -placement
+}
+
 lassign [branch_arrivals] ungated gated
 set target [mean $ungated]
 set early {}
@@ -212,8 +238,23 @@ foreach entry $::macro_clock_pins {
     }
     set clock_net [[$leaf findITerm A] getNet]
   }
-  $iterm connect $clock_net
-  utl::info FLW 932 "$inst_name/$pin_name on [$clock_net getName], with [$flop getName]"
+  # A macro clock pin loads its net with 25 fF, as much as 50 flops. On a shared net it broke the
+  # clock slew limit at TT (r10: 96.9 ps, r14: up to 142 ps), so each macro gets a buffer of its own
+  # beside its pins.
+  set buffer_name "[$inst getName]_clkbuf"
+  set buffer [$block findInst $buffer_name]
+  if {$buffer eq "NULL"} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $buffer_name]
+    set buffer_net [odb::dbNet_create $block "${buffer_name}_clk"]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm Y] connect $buffer_net
+    set box [$iterm getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+  }
+  $iterm connect [[$buffer findITerm Y] getNet]
+  utl::info FLW 932 "$inst_name/$pin_name on [$clock_net getName] through [$buffer getName], with [$flop getName]"
 }
 
 # Clock nets over the fanout limit get a twin of their driving buffer on the same input, which

@@ -142,15 +142,10 @@ dict for {chain members} $chains {
 
   # Consecutive flops on one clock net see little skew, so the test-mode hold repair needs few
   # buffers between them. The chain takes the clock net nearest to its last flop, walks all of
-  # that net's flops by nearest neighbour, and then moves on.
-  set driver [scan_driver $entry]
-  if {$driver ne ""} {
-    set point [restitch_center [$driver getInst]]
-  } else {
-    set pin [lindex [[lindex [$entry getBTerms] 0] getBPins] 0]
-    set box [$pin getBBox]
-    set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
+  # that net's flops by nearest neighbour, and then moves on. It starts at the flop that placement
+  # put first: started at the scan_in pin, chain 0 began on a register-port flop in r14, on
+  # reg_clk, so the functional timing models had no clk arc at scan_in[0].
+  set point [restitch_center [lindex $units 0 0]]
   set order {}
   while {[dict size $leaves] > 0} {
     set best ""

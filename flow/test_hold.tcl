@@ -20,6 +20,9 @@ estimate_parasitics -placement
 
 utl::info FLW 937 [format "%s: hold %.1f ps, setup %.1f ps before repair" $mode \
   [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+# No later stage repairs hold in the test modes, so the margin also covers what global routing
+# changes: with the functional margin of 10 ps, three scan links missed by up to 2.0 ps at FF (r14).
+set ::env(HOLD_SLACK_MARGIN) 25
 repair_timing_helper -hold -max_buffer_percent 35
 
 set_placement_padding -global \
