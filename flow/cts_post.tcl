@@ -257,9 +257,11 @@ foreach entry $::macro_clock_pins {
   utl::info FLW 932 "$inst_name/$pin_name on [$clock_net getName] through [$buffer getName], with [$flop getName]"
 }
 
-# Clock nets over the fanout limit get a twin of their driving buffer on the same input, which
-# takes the half of the sinks farther west.
+# Clock nets over the fanout limit, or spread over more than 45 um, get a twin of their driving
+# buffer on the same input, which takes half of the sinks along the longer side. In r14 the leaves of
+# the output FIFO's entries spanned up to 96 um, and their far flops saw 78 to 90 ps of clock slew at TT.
 set limit 24
+set spread_limit [expr {45 * $dbu}]
 set clock_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
@@ -274,20 +276,31 @@ foreach net $clock_nets {
   set sinks {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] || [$iterm isClocked]} {
-      lappend sinks [list $iterm [lindex [[$iterm getInst] getLocation] 0]]
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
     }
   }
-  if {[llength $sinks] <= $limit} {
+  if {[llength $sinks] < 2} {
     continue
   }
-  set moving [lrange [lsort -integer -index 1 $sinks] 0 [expr {[llength $sinks] / 2 - 1}]]
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set spread [expr {$width + $height}]
+  if {[llength $sinks] <= $limit && ($spread <= $spread_limit || [llength $sinks] < 4)} {
+    continue
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set moving [lrange [lsort -integer -index $axis $sinks] 0 [expr {[llength $sinks] / 2 - 1}]]
   set twin [odb::dbInst_create $block [$driver getMaster] [$driver getName]_twin]
   set twin_net [odb::dbNet_create $block [$net getName]_twin]
   $twin_net setSigType CLOCK
   [$twin findITerm A] connect [[$driver findITerm A] getNet]
   [$twin findITerm Y] connect $twin_net
-  lassign [$driver getLocation] x y
-  $twin setLocation $x $y
+  set moved_x [tcl::mathfunc::round [expr {[tcl::mathop::+ {*}[lmap sink $moving {lindex $sink 1}]] / double([llength $moving])}]]
+  set moved_y [tcl::mathfunc::round [expr {[tcl::mathop::+ {*}[lmap sink $moving {lindex $sink 2}]] / double([llength $moving])}]]
+  $twin setLocation $moved_x $moved_y
   $twin setOrient [$driver getOrient]
   $twin setPlacementStatus PLACED
   foreach entry $moving {
@@ -295,7 +308,8 @@ foreach net $clock_nets {
     $iterm disconnect
     $iterm connect $twin_net
   }
-  utl::info FLW 954 "[$net getName]: [llength $moving] of [llength $sinks] sinks moved to [$twin getName]"
+  utl::info FLW 954 [format "%s: %d of %d sinks moved to %s (%.0f um spread)" [$net getName] [llength $moving] \
+    [llength $sinks] [$twin getName] [expr {double($spread) / $dbu}]]
 }
 global_connect
 
