@@ -70,9 +70,9 @@ Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwis
        0 to X to 1 on a gated clock as an edge, so a four-state simulation would pass.
      - medium
      - Every gate whose flops have a reset is held open while its domain is in reset.
-     - four-state reset simulation of the synthesized netlist (no gated clock unknown after the first reset
-       cycle, run and passing); every bench run on the synthesized and the final netlist from three random
-       starts and from all ones (sign-off's gatesim, run r10, passing)
+     - four-state reset simulation of the synthesized netlist and of the RTL (no gated clock unknown after
+       the first reset cycle, run and passing); every bench run on the synthesized and the final netlist
+       from three random starts and from all ones (sign-off's gatesim, runs r10 and r14, passing)
    * - R6
      - With one or two passes the fill finishes before the next buffer is loaded. If the last center row
        waits for the next tile's first-row read, the last 32 beats are held for hundreds of cycles, and the
@@ -133,9 +133,10 @@ Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwis
      - A capture mode is added to the constraints and to sign-off, with the crossing timed as a synchronous
        path at 100 MHz.
      - capture (register port on clk, synchronizers bypassed, tiles and resets); ``signoff --early`` judges
-       the capture constraints in CI; the full sign-off times capture at SS, TT and FF (runs r10 and r11).
-       The first routed tree clocked the register port 345 ps late in capture (run r08), fixed by the clock
-       mux tap and a hold repair in each test mode (runs r09, r10)
+       the capture constraints in CI; the full sign-off times capture at SS, TT and FF. The first routed
+       tree clocked the register port 345 ps late in capture (run r08), fixed by the clock mux tap and a hold
+       repair in each test mode (runs r09, r10). Run r14: capture setup +3,585 ps at SS, hold +10.0 ps at SS
+       and +3.2 ps at TT, and -2.0 ps at FF on three scan links, which stay open
    * - R14
      - The fill side releases its buffer at the start of the last center row of the last pass. The warp side
        can then accept the next tile's first luma beat into that buffer and overwrite its tile set while the

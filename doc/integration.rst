@@ -8,8 +8,8 @@ These notes give the chip team what it needs to place, connect, time and test th
 needs from the chip. Ports, registers and their behavior are specified in *Tenon-CWF interface*, and the
 floorplan is derived in *Tenon-CWF specification*, section Floorplan.
 
-Figures marked *run r10* come from the first full pass of the flow and its sign-off, and are replaced by
-those of the final run.
+Figures marked *run r14* come from the closure run of the flow, its sign-off and the views that
+``make handoff`` built from it.
 
 Outline
 =======
@@ -17,8 +17,8 @@ Outline
 =====================  ==============================  ===========================================
 item                   value                           source
 =====================  ==============================  ===========================================
-die                    189.432 x 135.270 um (1.4:1)    LEF ``SIZE``, run r10
-core                   185.112 x 130.950 um            core inset 2.16 um, run r10
+die                    189.432 x 135.270 um (1.4:1)    LEF ``SIZE``, run r14
+core                   185.112 x 130.950 um            core inset 2.16 um, run r14
 origin                 lower left corner at 0, 0       LEF and GDS
 orientation            R0                              pin edges below
 =====================  ==============================  ===========================================
@@ -59,28 +59,27 @@ supply and no power domain.
 ======  =====  ===========  ==========  ======  ======================================
 pin     layer  direction    width (um)  straps  pitch of one VDD and VSS pair (um)
 ======  =====  ===========  ==========  ======  ======================================
-VDD     M8     east-west    1.6         6       21.6
-VSS     M8     east-west    1.6         6       21.6
-VDD     M9     north-south  1.6         8       21.6
-VSS     M9     north-south  1.6         9       21.6
+VDD     M8     east-west    1.6         12      10.8
+VSS     M8     east-west    1.6         12      10.8
+VDD     M9     north-south  1.6         17      10.8
+VSS     M9     north-south  1.6         17      10.8
 ======  =====  ===========  ==========  ======  ======================================
 
 The specification allows a static drop of 2% of the supply per rail, 14 mV at 0.70 V, with the supply
-fed at the block's M9 pins and with 3 mW per bank and 1.5 mW per row copy. That is the block's share only.
+fed at the block's M9 pins, 3 mW per bank and each row copy at its timing view's 5.5 mW. That is the block's share only.
 The chip's grid from the bumps to these pins adds its own drop, which the chip must budget on top of the
 block's.
 
 =================================  ==========================================================
-figure                             run r10
+figure                             run r14
 =================================  ==========================================================
-power on the bench workload        87.7 mW, of which 60.7 mW in the ten SRAM macros
-static drop, VDD                   53.8 mV (7.7%), at row copy 1
-static drop, VSS                   45.7 mV (6.5%), at row copy 0
+power on the bench workload        64.2 mW, of which 35.3 mW in the ten SRAM macros
+static drop, VDD                   6.34 mV (0.91%), at a flop of the fill controller
+static drop, VSS                   6.33 mV (0.90%), at a clock buffer beside it
 =================================  ==========================================================
 
-The drop in run r10 is over the limit. The grid between M2 and M8 is too sparse over the middle of the die
-and the row copies, and sign-off counts the macros' own power on top of the specification's figures. The fix
-is a denser grid there, and the chip must not count on the 2% until a run shows it.
+The block keeps more than half of its 2% for margin, so the chip's grid above it may take up to about 1%
+without the total passing 2%.
 
 Clocks
 ======
@@ -103,13 +102,13 @@ therefore deliver clk and reg_clk to the block's pins that much earlier than to 
 ==========  ==========  ==========  ==========  ==========================================
 clock       SS          TT          FF          source
 ==========  ==========  ==========  ==========  ==========================================
-clk         327.7 ps    267.0 ps    216.0 ps    run r10, the Liberty models' ``comment``
-reg_clk     172.0 ps    131.7 ps    102.4 ps    run r10, the Liberty models' ``comment``
+clk         375.9 ps    306.8 ps    249.2 ps    run r14, the Liberty models' ``comment``
+reg_clk     192.0 ps    147.9 ps    114.3 ps    run r14, the Liberty models' ``comment``
 ==========  ==========  ==========  ==========  ==========================================
 
 The models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give the earliest and latest register
-instead (242 ps and 386 ps for a rising clk at SS in run r10). A tree that balances the block to the latest
-register takes about 58 ps from the block's input budgets at SS.
+instead (281 ps and 449 ps for a rising clk at SS in run r14). A tree that balances the block to the latest
+register takes about 74 ps from the block's input budgets at SS.
 
 Resets
 ======
@@ -165,28 +164,31 @@ outside delays:
 - hold + U\ :sub:`hold` <= L + D\ :sub:`min` at every input,
 - clock-to-output at 5 fF + O\ :sub:`max` + U\ :sub:`setup` <= T + L at every output.
 
-``scripts/check_handoff.py`` checks this for every port and corner. Its least margins on the views of run r10,
+``scripts/check_handoff.py`` checks this for every port and corner. Its least margins on the views of run r14,
 without OCV:
 
 =======  ==============================  ==============================  ===============================
 corner   setup                           hold                            clock-to-output
 =======  ==============================  ==============================  ===============================
-SS       86.3 ps at luma_first           24.2 ps at pt_in_data[200]      100.9 ps at pt_out_data[103]
-TT       182.4 ps at out_ready           35.1 ps at pt_in_data[200]      195.1 ps at pt_out_data[103]
-FF       253.3 ps at out_ready           12.0 ps at pt_in_data[200]      253.0 ps at pt_out_data[103]
+SS       81.8 ps at out_ready            75.7 ps at out_ready            256.9 ps at pt_out_data[100]
+TT       197.0 ps at out_ready           64.7 ps at out_ready            324.7 ps at pt_out_data[100]
+FF       270.0 ps at out_ready           39.2 ps at out_ready            361.6 ps at pt_out_side[12]
 =======  ==============================  ==============================  ===============================
 
 Four inputs (reg_wdata[14], reg_wdata[15], reg_wdata[30] and reg_wdata[31]) are read by no register and
 have no arc, and reg_rdata[31] is tied to 0 and has none either. test_mode and scan_en have no arc, since
-they are constant in func mode.
+they are constant in func mode. In run r14 scan_in[0] had no clk arc either, because its chain began on a
+register-port flop clocked by reg_clk, and the cross-check failed on it. The flow now starts every chain on
+the flop that placement put first.
 
 Pass-through bus
 ================
 
 pt_out_data and pt_out_side show the value that pt_in_data and pt_in_side had two rising edges of clk
-earlier, exactly. The bus has two register stages, one along each end of the block, no reset, and runs on
-through a core reset. Its value in the first two cycles after power-up is unknown. The bus crosses the core
-on M6 over the banks. Its input budget is 550 ps and its output budget 500 ps, since the neighbors are far.
+earlier, exactly. The bus has two register stages, one in a strip at each end of the bank row, no reset, and
+runs on through a core reset. Its value in the first two cycles after power-up is unknown. Between the
+stages the bus crosses the core mostly on M6 over the banks; in run r14, 201 of the 288 bits leave the bank
+row's height on the way, through repeaters in the bands. Its input budget is 550 ps and its output budget 500 ps, since the neighbors are far.
 
 Test
 ====
@@ -196,15 +198,15 @@ clocks the register port. In func mode test_mode and scan_en must be held at 0. 
 while scan_en is 1. Scan is full, and only the four flops of the two reset synchronizers are left out.
 
 ===============  ===================  ========================================================
-chain            flops, run r10       ports
+chain            flops, run r14       ports
 ===============  ===================  ========================================================
-0, 2, 5          1,250                scan_in[k] on the north edge, scan_out[k] on the south
-1, 3, 4, 6, 7    1,251
+0                1,280                scan_in[k] on the north edge, scan_out[k] on the south
+1 to 7           1,281
 ===============  ===================  ========================================================
 
 The kit's scan flop (SDFHx1) has only an inverted output, so every flop inverts. A bit shifted in at
 scan_in[k] is held by the flop at position p (0 next to scan_in) inverted p times, and a chain of odd length
-returns its pattern inverted at scan_out[k]. A load takes 1,251 cycles, 12.5 us at 100 MHz. The chain file
+returns its pattern inverted at scan_out[k]. A load takes 1,281 cycles, 12.8 us at 100 MHz. The chain file
 of the hand-off (``tenon_cwf.scan_chains``) lists every flop by chain and position. Our scan simulation of
 the final netlist shifts a pattern through all eight chains (``make own-scan``).
 
@@ -249,7 +251,8 @@ rule above. The SDCs may use only SDC commands and name only ports and instances
 ``make handoff-faults`` plants a swapped pair of pass-through pins in the LEF, a missing setup arc in the SS
 model and an FF model taken from the SS session, and passes only when the check reports each of them.
 
-The views of run r10 were built by ``make handoff`` on that run's layout, with this cross-check passing.
+The views of run r10 were built by ``make handoff`` on that run's layout, with this cross-check passing. Those
+of run r14 fail it at scan_in[0] (above).
 The abstract as OpenROAD writes it obstructed M8 and M9 over the whole block, power pins included, and the
 models gave VDD and VSS as signal inputs. The hand-off script now removes those obstructions and declares the
 two pins as supply pins.
@@ -270,18 +273,19 @@ The output sink may hold out_ready low for any time. The block then stops, and l
 Known weaknesses and what was not checked
 =========================================
 
-- Run r10 is not signed off. Static IR drop (7.7%), hold at TT and FF inside the block (-3.5 ps and
-  -8.6 ps), five clock leaf nets over the fanout limit of 24, one clock leaf over the 60 ps slew limit at TT
-  and one M3 spacing marker are open, and the views carry them.
+- Run r14 is not signed off. Hold at FF inside the block (-0.3 ps at one endpoint, -2.0 ps at three scan
+  links in the test modes), clock slew at TT (90.4 ps against 60 at 29 flop clock pins) and one port
+  register's skew (62.0 ps against 50) are open, and the views carry them.
 - The timing models carry no on-chip variation derate, because the model writer sets the derates aside,
   and the SRAM macros have only a typical timing view, so all timing through them is an estimate. The budget
   margins above are therefore without OCV. With OCV the pass-through inputs miss their hold budget at TT:
-  the hand-off SDC with the netlist and SPEF gives -7.5 ps at pt_in_data[34] and pt_in_data[200] (run r10),
-  and sign-off's own TT hold report lists the same flops among its misses.
+  the hand-off SDC with the netlist and SPEF gave -7.5 ps at pt_in_data[34] and pt_in_data[200] in run r10,
+  and sign-off's own TT hold report listed the same flops among its misses. In run r14 sign-off's hold at TT
+  is met (+8.2 ps).
 - The budget rule is checked against the mean arrival that the models state. A chip tree that balances the
   block to the models' ``max_clock_tree_path`` instead gives the inputs less room than the budgets assume.
-  Sign-off's own report of run r10 gives a mean clk arrival of 344.7 ps at SS and 223.3 ps at FF, against
-  the models' 327.7 ps and 216.0 ps (TT agrees). We have not traced the difference.
+  Sign-off's own report of run r14 gives a mean clk arrival of 395.2 ps at SS and 257.1 ps at FF, against
+  the models' 375.9 ps and 249.2 ps (TT agrees). We have not traced the difference.
 - Arcs from an input to a register of the other clock are not checked against any budget.
 - The abstract obstructs M1 to M7 over the whole block, its pins included, so the chip's router must reach
   each pin from outside the boundary.

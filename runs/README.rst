@@ -23,7 +23,7 @@ r11   2618578   2       ECO route failed   n/a       n/a         n/a     n/a    
 r12   d1ecc27   2       ECO route failed   n/a       n/a         n/a     n/a       n/a    24,240
 r13   d1ecc27   2       grid trials on     n/a       n/a         n/a     n/a       n/a    24,240
                         r10's layout
-r14   628991f   2       R14_STAGE          R14_WNS   R14_TNS     R14_H   0         R14_D  24,240
+r14   628991f   2       sign-off           +13.5     0.0         -0.3    0         0      24,240
 ====  ========  ======  =================  ========  ==========  ======  ========  =====  ============
 
 From r10 on the figures are sign-off's, on extracted parasitics; before that they are the flow's own view.

@@ -17,7 +17,7 @@ MACRO_OFFSET_LIMIT_PS ?= 120
 .PHONY: own-checks own-scan own-reset own-vt own-pins own-clocks own-floorplan
 .PHONY: own-faults own-scan-broken own-reset-enable-x own-vt-low own-pins-swapped
 
-own-checks: own-scan own-reset own-reset-rtl own-vt own-pins own-clocks own-floorplan own-passthrough
+own-checks: own-scan own-reset own-reset-rtl own-vt own-pins own-clocks own-floorplan own-passthrough own-rtl-synth
 
 own-scan:
 	scripts/scan_shift.sh --odb $(OWN_ODB) --work $(OWN_WORK)/scan
@@ -119,3 +119,16 @@ own-passthrough-detour:
 	cat $(OWN_WORK)/passthrough_detour.out
 	grep -q '^check_passthrough: pt_in_data\[1\] runs .* north' $(OWN_WORK)/passthrough_detour.out
 	! grep -q '^check_passthrough: pt_in_data\[0\] ' $(OWN_WORK)/passthrough_detour.out
+
+# Stands in for sign-off's rtl check, whose random runs do not start register clones from their
+# originals' values (signoff/pending): the same check on the synthesized netlist, which has no clones.
+# Sign-off's equiv check then carries it to the final netlist.
+.PHONY: own-rtl-synth
+own-rtl-synth:
+	rm -rf $(OWN_WORK)/rtl_synth && mkdir -p $(OWN_WORK)/rtl_synth/results
+	ln -s $(abspath $(FLOW_RESULTS))/1_synth.odb $(OWN_WORK)/rtl_synth/results/6_final.odb
+	ln -s $(abspath $(FLOW_RESULTS))/1_2_yosys.v $(OWN_WORK)/rtl_synth/results/1_2_yosys.v
+	signoff run signoff/tenon_cwf.toml --only rtl -D results=$(OWN_WORK)/rtl_synth/results \
+		--out $(OWN_WORK)/rtl_synth/signoff | tee $(OWN_WORK)/rtl_synth/signoff.log
+	grep -q "^PASS  rtl" $(OWN_WORK)/rtl_synth/signoff.log
+
