@@ -421,8 +421,11 @@ The row copies sit side by side at the center of the south band, 4.32 um under t
 mirrored (MY) and row copy 1 is not, so their pin edges face a 10 um channel that holds their input registers
 and hold buffers. The fill window and the fill controller are under them, lane 0 to the west, lane 1 to the
 east, and the output formatter at the south center above the out pins. The south pins are kept to 80 um at
-the middle of the edge. In r10 the pin placer spread them from 22 to 163 um with a mean of 139 um, and drew
-the output formatter's FIFO east of the row copies with them.
+the middle of the edge, since in r10 the pin placer spread them from 22 to 163 um with a mean of 139 um.
+That alone did not bring the output formatter to the south center: in r14 its cells still sit east of the row
+copies under bank pair 3 (centroid at 149.5, 68.4 um), and its entry gates' enables from out_ready hold the
+worst setup paths of the run. Placing it as planned needs a placement region or guide, which the flow does
+not have yet.
 
 Pins
 ----
@@ -480,8 +483,9 @@ The first routed layout (run r10) missed the limit, at 7.7% on VDD, with the gri
 in the straps above M5 (M6, M7 and M8 together 14 to 36 mV), and a row copy, which draws six times the power
 density of a bank, crowded its current into one or two M5 straps and then along M6 to the nearest M7 strap.
 The grid above doubles the density of M6 to M9 and gives the row copies their own straps. On r10's placement
-and activity it gives 1.19% on VDD and 1.18% on VSS (run record r13). What is left at the worst cells is in
-the followpins next to the strongest clock buffers.
+and activity it gave 1.19% on VDD and 1.18% on VSS (run record r13). The first layout built with it (run r14)
+draws 64.2 mW on the bench workload, 35.3 mW of it in the macros, and drops 6.34 mV (0.91%) on VDD and
+6.33 mV (0.90%) on VSS at sign-off, at cells in the middle of the die.
 
 
 Clock tree
@@ -546,6 +550,10 @@ macro clock pin must arrive no later than the flops' mean arrival, so that its 5
 from the early side, and at most 120 ps before it. Every macro input is launched by a register in front of
 the macro (its bank pair's request registers, or the fill controller's row-copy registers), and the offset
 comes off that path's setup budget, which the offset bound keeps under one eighth of the period.
+
+Run r14 misses all three at SS: its flops' clocks arrive from 378.4 to 492.1 ps (skew 113.7 ps, insertion
+delay 492.1 ps), and the row copies, whose clock pins load a shared tree net with 25 fF each, clock 13.5 and
+21.2 ps after the flops' mean. The banks clock 23 to 96 ps early, within the offset bound.
 
 Vt mix
 ======
