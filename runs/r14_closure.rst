@@ -171,6 +171,10 @@ Scan shift (8 chains, 2,578 cycles), the four-state reset on the netlist and on 
 The hand-off views were built, and their cross-check failed on one port: chain 0 began on the register
 port's ``xfer_req``, a reg_clk flop, so the func models have no clk arc at scan_in[0].
 
+``signoff run signoff/tenon_cwf.toml --release`` on the same layout, from the checkout that carries the
+release note, gave SIGNOFF FAIL with 26 checks passed and rtl, slack and clocks failed, which matches the run
+above once the pending rows no longer count.
+
 What was not run
 ----------------
 
