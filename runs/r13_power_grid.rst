@@ -115,8 +115,39 @@ M7     vertical     170 of 2,715 (6%)   330 of 2,715 (12%)
 The 561 M6 tracks left over the row are enough for the 288 bits of the pass-through bus. In r10's global
 route M6 was 20% used and M7 0.3%, so the wider straps cost little.
 
+On the routed layout
+--------------------
+
+Run r14 is the first layout built with this grid. Sign-off gives 6.34 mV (0.91%) on VDD and 6.33 mV (0.90%) on
+VSS at 64.2 mW. Split by layer from sign-off's own analysis of r14 (the split agrees with sign-off's terminal
+voltages to 0.001 mV), in mV:
+
+=====  ==========  ==========  ==========  ==========  ==========  ==========
+level  VDD cell    VDD row     VDD bank    VSS cell    VSS row     VSS bank
+                   copy 0                              copy 0
+=====  ==========  ==========  ==========  ==========  ==========  ==========
+M2     1.71        0           0           1.79        0           0
+V1-V3  1.72        0           0           1.56        0           0
+M4     0           2.13        0           0           2.59        0
+V4     0.70        0.89        0.48        0.58        0.43        0.44
+M5     0.30        0           0.18        0.31        0.29        0.14
+V5     0.18        0.21        0.22        0.19        0.19        0.18
+M6     0.78        0           0.87        1.03        0.23        0.82
+V6     0.11        0.34        0.13        0.13        0.38        0.11
+M7     0.68        0.27        0           0.63        0           0.53
+V7     0.06        0.12        0.07        0.06        0.22        0.05
+M8     0.07        0.15        0.17        0           0           0
+V8     0.03        0.08        0.01        0.05        0.11        0.03
+total  6.34        4.20        2.13        6.33        4.44        2.30
+=====  ==========  ==========  ==========  ==========  ==========  ==========
+
+The worst points are a flop of the fill controller (VDD) and a clock buffer beside it (VSS), in the middle of
+the die, and a third of their drop is in the followpins and the via stack from M2 to M5. A finer M5 pitch would
+take the most from here.
+
 Not checked here
 ----------------
 
-The trial tables use r10's cell positions and switching activity. The routed figures come from the run that
-builds this grid, at sign-off.
+The trial tables use r10's cell positions and switching activity; the placement trial of r14 (OpenROAD's own
+analysis on ``3_place.odb``) could place only 49.3 of the 62.3 mW by name, because the new synthesis renamed
+many cells, and gave 0.60% and 0.63%, which are too low for that reason.
