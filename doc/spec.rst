@@ -523,8 +523,8 @@ each test mode then gets a hold repair of its own on the clock-tree database, in
 constraints (``flow/test_hold.tcl``). Hold is repaired to a margin of 15 ps in func. The last repair, at
 global route, reads hold up to 10.3 ps better than sign-off does on the extracted layout: in r10 no margin
 left 148 endpoints at up to -8.6 ps at FF, and in r14 a margin of 10 ps left one at -0.3 ps. The test modes
-are repaired only at the clock tree, so they get 25 ps (r14 missed three scan links by up to 2.0 ps with
-10 ps).
+use the same margin. They share most paths with func, and 25 ps there put 10,127 buffers on paths that func
+had left between 15 and 25 ps; r14 missed three scan links in the test modes by up to 2.0 ps with 10 ps.
 
 Bounds
 ------

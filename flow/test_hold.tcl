@@ -20,9 +20,8 @@ estimate_parasitics -placement
 
 utl::info FLW 937 [format "%s: hold %.1f ps, setup %.1f ps before repair" $mode \
   [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-# No later stage repairs hold in the test modes, so the margin also covers what global routing
-# changes: with the functional margin of 10 ps, three scan links missed by up to 2.0 ps at FF (r14).
-set ::env(HOLD_SLACK_MARGIN) 25
+# The test modes share most paths with func, so their margin is func's. A larger one here (25 ps)
+# put 10,127 buffers on paths that func had left between 15 and 25 ps.
 repair_timing_helper -hold -max_buffer_percent 35
 
 set_placement_padding -global \
