@@ -145,7 +145,22 @@ dict for {chain members} $chains {
   # that net's flops by nearest neighbour, and then moves on. It starts at the flop that placement
   # put first: started at the scan_in pin, chain 0 began on a register-port flop in r14, on
   # reg_clk, so the functional timing models had no clk arc at scan_in[0].
+  # It also ends at the flop that placement put last: r15 ended chain 0 on the register port's
+  # xfer_req, a reg_clk flop and a crossing's source, whose output then reached scan_out[0].
   set point [restitch_center [lindex $units 0 0]]
+  set tail [lindex $units end]
+  dict for {leaf members_of_leaf} $leaves {
+    set index [lsearch -exact $members_of_leaf $tail]
+    if {$index >= 0} {
+      set members_of_leaf [lreplace $members_of_leaf $index $index]
+      if {[llength $members_of_leaf]} {
+        dict set leaves $leaf $members_of_leaf
+      } else {
+        dict unset leaves $leaf
+      }
+      break
+    }
+  }
   set order {}
   while {[dict size $leaves] > 0} {
     set best ""
@@ -176,6 +191,7 @@ dict for {chain members} $chains {
       set point [restitch_center [lindex $unit end]]
     }
   }
+  lappend order {*}$tail
 
   # old links off, then the new order
   set feeders {}
