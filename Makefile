@@ -51,12 +51,24 @@ clean:
 	rm -rf build/*
 
 # Full sign-off, outside CI and some hours long: the flow to GDS, the sign-off command on the routed
-# design and our own checks. Every part runs, and the target fails unless the command says SIGNOFF
-# PASS and every own check passes.
+# design and our own checks. Where the command fails on the flow's layout, the ECO stage (make eco)
+# works on that layout from sign-off's reports, and the command and our checks then judge the ECO's
+# layout. Every part runs, and the target fails unless the last verdict is SIGNOFF PASS and every own
+# check passes.
+ECO_SIGNOFF_OUT := $(SIGNOFF_OUT)/eco
 signoff: final
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record 2>&1 | tee $(SIGNOFF_OUT)/full.log; \
-	grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/full.log || status=1; \
-	$(MAKE) -k --no-print-directory own-checks || status=1; \
+	if grep -q "^SIGNOFF FAIL" $(SIGNOFF_OUT)/full.log; then \
+		$(MAKE) --no-print-directory eco || status=1; \
+		signoff run $(SIGNOFF_CONFIG) --record -D results=$(ECO_RESULTS) --out $(ECO_SIGNOFF_OUT) 2>&1 | \
+			tee $(SIGNOFF_OUT)/eco.log; \
+		grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/eco.log || status=1; \
+		$(MAKE) -k --no-print-directory own-checks OWN_ODB=$(ECO_RESULTS)/6_final.odb \
+			OWN_SPEF=$(ECO_RESULTS)/6_final.spef OWN_DEF=$(ECO_RESULTS)/6_final.def || status=1; \
+	else \
+		grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/full.log || status=1; \
+		$(MAKE) -k --no-print-directory own-checks || status=1; \
+	fi; \
 	exit $$status

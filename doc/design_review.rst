@@ -7,7 +7,7 @@ only from the requirements and the plan. They looked for faults in ordinary oper
 mode changes, and in the budgets, and reported each with a failing case. R1 to R10 came from that review and
 R11 to R13 from a second review of the plan, which worked cases through it by reading alone. R14 was found
 while the interfaces between the units were fixed. All of these were settled in the specification before the
-RTL was written. R15 was found later by a simulation and fixed in the specification and the RTL. R16 to R19 were found in
+RTL was written. R15 was found later by a simulation and fixed in the specification and the RTL. R16 to R21 were found in
 the layout runs and fixed in the flow.
 
 Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwise.
@@ -195,3 +195,21 @@ Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwis
      - medium
      - The re-stitch keeps each chain's placed head and tail, which are clk flops.
      - run r16: sign-off's crossings check and ``scripts/check_handoff.py`` at every port
+   * - R20
+     - Found in the layout runs. The paths between the configuration and the register port are timed for
+       hold only in shift and capture, and only the clock-tree stage repaired hold in those modes. The
+       global-route stage repaired func alone, and its routing estimate moved those paths (r16: -0.09 ps in
+       shift and capture at FF, u_cfg_core.xfer_rdata[2] to u_reg_port.reg_rdata[2]).
+     - medium
+     - After global route each test mode gets the hold repair again in a session of its own, and func is
+       repaired once more after them (*Tenon-CWF specification*, section Clock tree).
+     - run r17, sign-off's slack check in shift and capture at FF
+   * - R21
+     - Found in the layout runs. The pass-through input stage takes inputs with no minimum delay after the
+       mean clock, but clocked 16 to 36 ps after the mean at FF (r16). Each bit then needed 4 to 7 hold
+       buffers, 1,618 in all, which overflowed the 5 um west strip, and 283 of 288 bits left the bank row's
+       height.
+     - medium
+     - The stage's leaves get a clock branch of their own, tapped so that the stage clocks about 30 ps
+       before the flops' mean at SS (*Tenon-CWF specification*, section Clock tree).
+     - trial w3 on r16's placement and run r17: hold buffers per bit and ``make own-passthrough``

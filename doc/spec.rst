@@ -554,6 +554,25 @@ ahead of its clock input, as many as the difference divided by one buffer's dela
 such gate. The builder cannot do either, because it balances the gates' tree against the flops' tree as a
 whole and not gate by gate (r15 trial b0: gated branches from -105 to +32 ps around the ungated mean).
 
+Pass-through input stage
+------------------------
+
+The west stage of the pass-through bus takes inputs that may change right after the clock edge (the bus's
+minimum input delay is 0, counted from the reference register nearest the flops' mean arrival). For hold,
+sign-off times the launch on that register's early clock and the capture on the flop's late clock, so at FF a
+flop clocked at the mean already needs about 25 ps besides the 8 ps of uncertainty and its own hold time.
+The input path has only the port's input buffer (about 11 ps), and the rest is hold buffers. In r16 the
+stage clocked 16 to 36 ps after the mean at FF, and each bit took 4 to 7 hold buffers, 1,618 for the 288 bits.
+The 5 um west strip has room beside its flops, input buffers and scan inverters for one or two more cells per
+bit within the bank row's height, so most of the hold buffers spilled north and south of the row.
+
+The stage therefore gets a branch of its own. Its flops are taken off leaves that they share with other
+flops and put on twins of those leaves, and all its leaves hang on one BUFx24 beside the strip. That buffer is
+tapped on the ungated tree net at which the stage lands closest to 30 ps before the flops' mean at SS, and
+BUFx2 delay buffers ahead of it take up a tap that is early. Thirty ps keeps the stage inside the skew bound
+of 40 ps either side of the mean (below), and inside sign-off's 50 ps for port registers. The tree's levels are
+about 30 ps apart at SS, so the tap alone cannot be chosen finer.
+
 Trunk and depth
 ---------------
 
@@ -588,11 +607,19 @@ lands nearest the core's mean arrival.
 The tree stage repairs setup and hold with the func constraints at SS, TT and FF. The paths between the
 register port and the core are timed for hold only in shift and capture, where both domains run on clk, so
 each test mode then gets a hold repair of its own on the clock-tree database, in a session with that mode's
-constraints (``flow/test_hold.tcl``). Hold is repaired to a margin of 15 ps in func. The last repair, at
-global route, reads hold up to 10.3 ps better than sign-off does on the extracted layout: in r10 no margin
-left 148 endpoints at up to -8.6 ps at FF, and in r14 a margin of 10 ps left one at -0.3 ps. The test modes
-use the same margin. They share most paths with func, and 25 ps there put 10,127 buffers on paths that func
-had left between 15 and 25 ps; r14 missed three scan links in the test modes by up to 2.0 ps with 10 ps.
+constraints (``flow/test_hold.tcl``). After global route the same sessions run again on the routing
+estimate, capture and shift first and then func, which repairs setup and hold once more because the test
+modes' buffers sit on its paths too. Without them r16 missed hold in both test modes by 0.09 ps at FF, on
+the configuration's read data into the register port, which the global-route stage had repaired in func
+alone. Hold is repaired to a margin of 15 ps in every mode. The repair at global route reads hold up to
+10.3 ps better than sign-off does on the extracted layout: in r10 no margin left 148 endpoints at up to
+-8.6 ps at FF, and in r14 a margin of 10 ps left one at -0.3 ps. The test modes share most paths with
+func, and a margin of 25 ps there put 10,127 buffers on paths that func had left between 15 and 25 ps; r14
+missed three scan links in the test modes by up to 2.0 ps with 10 ps.
+
+The resizer's log counts fewer hold buffers than it places, because its count restarts whenever it takes
+buffers back. We count them in the database (instances named ``hold`` and a number): r16 has 7,486, where
+the logs add up to 3,876.
 
 Bounds
 ------

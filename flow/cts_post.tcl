@@ -166,10 +166,10 @@ proc branch_arrivals {} {
 }
 
 set ::delay_buffers 0
-proc delay_gate {gate count} {
+proc delay_gate {gate count {pin_name CLK}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-  set clock_input [$gate findITerm CLK]
+  set clock_input [$gate findITerm $pin_name]
   lassign [$gate getLocation] x y
   for {set k 0} {$k < $count} {incr k} {
     set net [$clock_input getNet]
@@ -265,6 +265,192 @@ if {[llength $early]} {
   utl::info FLW 953 [format "%d delay buffers ahead of %d clock gates; gated branches now %.1f to %.1f ps from the ungated mean of %.1f ps" \
     $added [llength $early] [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $target]
 }
+
+# Pass-through input stage clocked early
+# Its inputs arrive with no minimum delay after the flops' mean clock, and in r16, clocked 16 to 36 ps
+# after that mean at FF, each bit needed 4 to 7 hold buffers, which overflowed the 5 um west strip.
+# We clock it about 30 ps before the flops' mean at SS, inside the skew bound of 40 ps either side of the
+# mean, which cuts the hold buffers to one or two per bit.
+proc flop_mean {} {
+  lassign [branch_arrivals] ungated gated
+  set arrivals $ungated
+  dict for {gate_name gate_arrivals} $gated {
+    lappend arrivals {*}$gate_arrivals
+  }
+  return [mean $arrivals]
+}
+
+proc leaf_arrival {leaf} {
+  set arrivals {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend arrivals [arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+    }
+  }
+  return [mean $arrivals]
+}
+
+# A leaf shared with other flops gives the stage's flops to a twin of its own on the same input.
+set west_leaves [dict create]
+set shared [dict create]
+foreach inst [$block getInsts] {
+  if {![string match "u_pt_pipe.west_stage_*" [$inst getName]]} {
+    continue
+  }
+  set leaf [driver_of [[$inst findITerm CLK] getNet]]
+  if {$leaf eq "" || ![string match "BUF*" [[$leaf getMaster] getName]]} {
+    continue
+  }
+  set only_west 1
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match "u_pt_pipe.west_stage_*" [[$iterm getInst] getName]]} {
+      set only_west 0
+    }
+  }
+  if {$only_west} {
+    dict set west_leaves [$leaf getName] $leaf
+  } else {
+    dict lappend shared [$leaf getName] [$inst findITerm CLK]
+  }
+}
+set mixed 0
+dict for {leaf_name clock_pins} $shared {
+  set leaf [$block findInst $leaf_name]
+  set twin [odb::dbInst_create $block [$leaf getMaster] ${leaf_name}_west]
+  set twin_net [odb::dbNet_create $block ${leaf_name}_west_clk]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$leaf findITerm A] getNet]
+  [$twin findITerm Y] connect $twin_net
+  set xs {}
+  set ys {}
+  foreach iterm $clock_pins {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  $twin setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $twin setOrient [$leaf getOrient]
+  $twin setPlacementStatus PLACED
+  dict set west_leaves [$twin getName] $twin
+  incr mixed [llength $clock_pins]
+}
+global_connect
+estimate_parasitics -placement
+
+# The stage's leaves hang on one BUFx24 of their own beside the strip, tapped on the ungated tree net at
+# which they land closest to 30 ps before the flops' mean at SS. Raising the leaves one by one onto the
+# tree above them was tried first (trial w2 on r16's placement): 15 BUFx24 inputs on one upper net
+# slowed it so much that the stage still clocked at the mean.
+set west_target_offset -30.0
+set branch [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] pt_west_clkbuf]
+set branch_net [odb::dbNet_create $block pt_west_clkbuf_clk]
+$branch_net setSigType CLOCK
+[$branch findITerm Y] connect $branch_net
+set xs {}
+set ys {}
+dict for {leaf_name leaf} $west_leaves {
+  lassign [$leaf getLocation] x y
+  lappend xs $x
+  lappend ys $y
+}
+set branch_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+set branch_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+$branch setLocation $branch_x $branch_y
+$branch setPlacementStatus PLACED
+set first_leaf [lindex [dict values $west_leaves] 0]
+[$branch findITerm A] connect [[$first_leaf findITerm A] getNet]
+dict for {leaf_name leaf} $west_leaves {
+  set input [$leaf findITerm A]
+  $input disconnect
+  $input connect $branch_net
+}
+global_connect
+estimate_parasitics -placement
+
+proc west_arrival {leaves} {
+  set arrivals [lmap leaf $leaves {leaf_arrival $leaf}]
+  return [mean $arrivals]
+}
+set taps {}
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_[0-9]+_[0-9_]*clk} [$inst getName]] || ![on_ungated_tree $inst]} {
+    continue
+  }
+  lappend taps $inst
+}
+set tried {}
+set measured {}
+for {set round 0} {$round < 6} {incr round} {
+  set target [expr {[flop_mean] + $west_target_offset}]
+  set now [west_arrival [dict values $west_leaves]]
+  set tap_net [[$branch findITerm A] getNet]
+  set error [expr {$now - $target}]
+  lappend tried [format "%s %.1f" [$tap_net getName] $error]
+  lappend measured [list $error $tap_net]
+  if {abs($error) <= 8.0} {
+    break
+  }
+  # the tap whose output arrival plus about 1 ps for each 10 um of wire is the current tap's minus the error
+  set tap_driver [driver_of $tap_net]
+  if {$tap_driver eq ""} {
+    break
+  }
+  set tap_arrival [get_property [get_pins [$tap_driver getName]/Y] arrival_max_rise]
+  set best ""
+  foreach tap $taps {
+    set net [[$tap findITerm Y] getNet]
+    if {$net eq "NULL" || [lsearch -index 1 $measured $net] >= 0} {
+      continue
+    }
+    lassign [$tap getLocation] x y
+    set distance [expr {(abs($x - $branch_x) + abs($y - $branch_y)) / double($dbu)}]
+    set miss [expr {abs([get_property [get_pins [$tap getName]/Y] arrival_max_rise] + $distance / 10.0 - ($tap_arrival - $error))}]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+      set best [list $miss $net]
+    }
+  }
+  if {$best eq ""} {
+    break
+  }
+  set input [$branch findITerm A]
+  $input disconnect
+  $input connect [lindex $best 1]
+  estimate_parasitics -placement
+}
+
+# The tree's levels are about 30 ps apart, so the closest tap that is not late is kept, and delay
+# buffers ahead of the branch take up what it is early.
+set kept ""
+foreach entry [lsort -real -index 0 $measured] {
+  if {[lindex $entry 0] <= 8.0 && ($kept eq "" || [lindex $entry 0] > [lindex $kept 0])} {
+    set kept $entry
+  }
+}
+if {$kept eq ""} {
+  set kept [lindex [lsort -real -index 0 $measured] 0]
+}
+set input [$branch findITerm A]
+$input disconnect
+$input connect [lindex $kept 1]
+estimate_parasitics -placement
+set west_delays 0
+for {set round 0} {$round < 3} {incr round} {
+  set error [expr {[west_arrival [dict values $west_leaves]] - [flop_mean] - $west_target_offset}]
+  if {$error >= -8.0} {
+    break
+  }
+  delay_gate $branch 1 A
+  incr west_delays
+  global_connect
+  estimate_parasitics -placement
+}
+set target [flop_mean]
+set offsets [lmap leaf [dict values $west_leaves] {expr {[leaf_arrival $leaf] - $target}}]
+utl::info FLW 969 [format "pass-through input stage: %d leaves (%d flops moved off shared leaves) on %s from %s with %d delay buffers; %.1f to %.1f ps from the flops' mean of %.1f ps (taps tried: %s)" \
+  [dict size $west_leaves] $mixed [$branch getName] [[lindex $kept 1] getName] $west_delays \
+  [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $target [join $tried ", "]]
 
 # Each macro takes its clock one level above its input registers: at their clock gate's input, or,
 # for ungated input registers, on the net that feeds their leaf buffer. The macro then clocks a
@@ -479,3 +665,10 @@ estimate_parasitics -placement
 repair_timing_helper -max_buffer_percent 35
 detailed_placement
 check_placement -verbose
+set hold_buffers 0
+foreach inst [$block getInsts] {
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    incr hold_buffers
+  }
+}
+utl::info FLW 980 "$hold_buffers hold buffers in the design after the tree stage's repair"

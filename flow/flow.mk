@@ -33,13 +33,26 @@ cts: place
 	$(ORFS) cts
 	if [ ! -e $(FLOW_RESULTS)/4_cts.test_hold ] || [ $(FLOW_RESULTS)/4_1_cts.odb -nt $(FLOW_RESULTS)/4_cts.test_hold ]; then \
 		for mode in capture shift; do \
-			TEST_HOLD_MODE=$$mode $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/test_hold.tcl RUN_LOG_NAME_STEM=4_2_test_hold_$$mode; \
+			TEST_HOLD_STAGE=cts TEST_HOLD_MODE=$$mode $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/test_hold.tcl \
+				RUN_LOG_NAME_STEM=4_2_test_hold_$$mode; \
 			grep -q "FLW-0938" $(FLOW_LOGS)/4_2_test_hold_$$mode.log || exit 1; \
 		done; \
 		touch $(FLOW_RESULTS)/4_cts.test_hold; \
 	fi
 
+# Global route, then the same hold repair on its parasitics in each test mode and, last, setup and hold
+# in func again, since the global-route stage repairs func alone (r16 left -0.09 ps in both test modes
+# at FF). Then the detailed route.
 route: cts
+	$(ORFS) grt
+	if [ ! -e $(FLOW_RESULTS)/5_1_grt.test_hold ] || [ $(FLOW_RESULTS)/5_1_grt.odb -nt $(FLOW_RESULTS)/5_1_grt.test_hold ]; then \
+		for mode in capture shift func; do \
+			TEST_HOLD_STAGE=grt TEST_HOLD_MODE=$$mode $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/test_hold.tcl \
+				RUN_LOG_NAME_STEM=5_1_test_hold_$$mode; \
+			grep -q "FLW-0938" $(FLOW_LOGS)/5_1_test_hold_$$mode.log || exit 1; \
+		done; \
+		touch $(FLOW_RESULTS)/5_1_grt.test_hold; \
+	fi
 	$(ORFS) route
 
 # fill, extraction, final report and GDS

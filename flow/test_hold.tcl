@@ -1,38 +1,82 @@
-# Hold repair in one test mode on the clock-tree database, in a session of its own
+# Hold repair in one mode, in a session of its own: each test mode on the clock-tree database, then at
+# global route each test mode again and func last
 #
 # In capture and shift, clk reaches the register port through the clock mux, and the paths between
 # the register port and the core are timed only there: the functional constraints leave them to the
-# register crossing. The tree stage repairs func alone, so we repair hold here with each test
+# register crossing. The flow's own repairs work in func alone, so we repair hold here with each test
 # mode's constraints. A session holds one mode because the port budgets are set with reference
 # pins, which OpenSTA cannot unset.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/4_cts.odb
 set mode $::env(TEST_HOLD_MODE)
+set stage $::env(TEST_HOLD_STAGE)
+set database [dict get {cts 4_cts.odb grt 5_1_grt.odb} $stage]
+read_db $::env(RESULTS_DIR)/$database
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
-estimate_parasitics -placement
 
-utl::info FLW 937 [format "%s: hold %.1f ps, setup %.1f ps before repair" $mode \
-  [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-# The test modes share most paths with func, so their margin is func's. A larger one here (25 ps)
-# put 10,127 buffers on paths that func had left between 15 and 25 ps.
-repair_timing_helper -hold -max_buffer_percent 35
+# parasitics of the stage
+if {$stage eq "grt"} {
+  source $::env(PROJECT_ROOT)/flow/grt_pre.tcl
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_${stage}_$mode.rpt
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
-# hold buffers on the pass-through bus back into the bank row and its strips
-source $::env(PROJECT_ROOT)/flow/pt_repeaters.tcl
+proc worst {side} {
+  set figures {}
+  foreach scene {slow typical fast} {
+    set path [lindex [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack -group_path_count 1] 0]
+    lappend figures [expr {$path eq "" ? "none" : [format "%.2f" [sta::time_sta_ui [$path slack]]]}]
+  }
+  return [join $figures " / "]
+}
+
+utl::info FLW 937 "$stage $mode before repair: hold [worst min] ps, setup [worst max] ps (SS / TT / FF)"
+
+# The test modes share most paths with func, so their margin is func's. A larger one at the tree
+# stage (25 ps) put 10,127 buffers on paths that func had left between 15 and 25 ps. Func comes last
+# at global route and repairs setup too, since the test modes' buffers sit on its paths as well.
+if {$mode eq "func"} {
+  repair_timing_helper
+} else {
+  repair_timing_helper -hold -max_buffer_percent 35
+}
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+if {$stage eq "grt"} {
+  global_route -start_incremental
+}
+
+# hold buffers on the pass-through bus back into the bank row and its strips
+source $::env(PROJECT_ROOT)/flow/pt_repeaters.tcl
+
 detailed_placement
 check_placement -verbose
-estimate_parasitics -placement
-utl::info FLW 938 [format "%s: hold %.1f ps, setup %.1f ps after repair" $mode \
-  [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-write_db $::env(RESULTS_DIR)/4_cts.odb
+if {$stage eq "grt"} {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_${stage}_${mode}_repair.rpt
+  estimate_parasitics -global_routing
+  write_guides $::env(RESULTS_DIR)/route.guide
+} else {
+  estimate_parasitics -placement
+}
+# The resizer's own count of hold buffers restarts whenever it takes some back, so we count them in the
+# database.
+set hold_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    incr hold_buffers
+  }
+}
+utl::info FLW 938 "$stage $mode after repair: hold [worst min] ps, setup [worst max] ps (SS / TT / FF),\
+  $hold_buffers hold buffers in the design"
+write_db $::env(RESULTS_DIR)/$database
