@@ -186,6 +186,75 @@ if {[info exists ::env(ECO_SIGNOFF_REPORT)] && [file exists $::env(ECO_SIGNOFF_R
 }
 global_connect
 
+# Slew over the Liberty limit
+# The driver of a net with a pin over its slew limit at any corner moves up one drive strength at a time,
+# in its own cell family and threshold voltage, up to three steps. In r17 an INVx2 drove 36 fF of wire
+# over three loads 220 um apart (g_lane[0].u_fill_lane.out_pixel[20]): 325.9 ps at SS against 320 ps.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -no_line_splits
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+set drive_sizes {1 2 3 4 5 6 8 10 11 12 13 16 20 24}
+set resized {}
+for {set step 0} {$step < 3} {incr step} {
+  set drivers [dict create]
+  foreach pin_name [slew_violators] {
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      utl::warn FLW 981 "slew: pin $pin_name of the report not found"
+      continue
+    }
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  if {![dict size $drivers]} {
+    break
+  }
+  dict for {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^([A-Za-z0-9]+)x([0-9]+)(f?)_ASAP7_75t_([A-Z]+)$} $master -> family size fast vt]} {
+      utl::warn FLW 982 "slew: no larger drive for $name ($master)"
+      continue
+    }
+    set larger ""
+    foreach candidate $drive_sizes {
+      if {$candidate <= $size} {
+        continue
+      }
+      foreach suffix [list $fast [expr {$fast eq "" ? "f" : ""}]] {
+        set name_candidate ${family}x${candidate}${suffix}_ASAP7_75t_$vt
+        if {$larger eq "" && [[ord::get_db] findMaster $name_candidate] ne "NULL"} {
+          set larger $name_candidate
+        }
+      }
+      if {$larger ne ""} {
+        break
+      }
+    }
+    if {$larger eq ""} {
+      utl::warn FLW 982 "slew: no larger drive for $name ($master)"
+      continue
+    }
+    replace_cell $name $larger
+    if {$inst ni $resized} {
+      lappend resized $inst
+    }
+    utl::info FLW 983 "slew: $name from $master to $larger"
+  }
+}
+utl::info FLW 984 "[llength $resized] drivers resized for slew, [llength [slew_violators]] pins still over the limit"
+
 # The final report's extraction without the nets of moved and new clock buffers, which keep the
 # placement estimate. Read with their old wires, a moved leaf kept its old arrival, and r16 missed 11
 # hold endpoints behind two moved leaves by up to 6.8 ps at FF.
@@ -235,7 +304,8 @@ utl::info FLW 956 [format "after repair: setup %.1f ps, hold %.1f ps" \
 # them under wires that stay.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
+  if {[dict exists $placed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" && $inst ni $moved &&
+      $inst ni $resized} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
