@@ -203,13 +203,15 @@ Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwis
      - medium
      - After global route each test mode gets the hold repair again in a session of its own, and func is
        repaired once more after them (*Tenon-CWF specification*, section Clock tree).
-     - run r17, sign-off's slack check in shift and capture at FF
+     - run r17: sign-off's slack check passes in shift and capture at FF (+0.03 ps)
    * - R21
      - Found in the layout runs. The pass-through input stage takes inputs with no minimum delay after the
-       mean clock, but clocked 16 to 36 ps after the mean at FF (r16). Each bit then needed 4 to 7 hold
+       mean clock, but clocked up to 21 ps after the flops' mean at FF (r16), and sign-off times its hold
+       from the reference register's early clock to the flop's late one. Each bit then needed 4 to 7 hold
        buffers, 1,618 in all, which overflowed the 5 um west strip, and 283 of 288 bits left the bank row's
        height.
      - medium
      - The stage's leaves get a clock branch of their own, tapped so that the stage clocks about 30 ps
        before the flops' mean at SS (*Tenon-CWF specification*, section Clock tree).
-     - trial w3 on r16's placement and run r17: hold buffers per bit and ``make own-passthrough``
+     - trials w0 to w4 on r16's placement and run r17: hold buffers per bit fell from 4 to 7 to 3 to 5, but
+       ``make own-passthrough`` still fails (162 bits leave the row's height), so the row stays open

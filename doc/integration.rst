@@ -8,9 +8,9 @@ These notes give the chip team what it needs to place, connect, time and test th
 needs from the chip. Ports, registers and their behavior are specified in *Tenon-CWF interface*, and the
 floorplan is derived in *Tenon-CWF specification*, section Floorplan.
 
-Figures marked *run r16* come from the run whose views are the preliminary hand-off 0.9.1: ``make
-signoff`` from a clean copy of commit 62cce23, then ``make handoff`` on the same layout. Figures marked with
-an earlier run come from that run's sign-off and views.
+Figures marked *run r17e* come from the run whose views are release 1.0: ``make signoff`` from a clean
+copy of commit 4002a3f, the ECO stage of commit 9f48dcf on its layout, and ``make handoff`` on the ECO's
+layout. Figures marked with an earlier run come from that run's sign-off and views.
 
 Outline
 =======
@@ -72,15 +72,15 @@ The chip's grid from the bumps to these pins adds its own drop, which the chip m
 block's.
 
 =================================  ==========================================================
-figure                             run r16
+figure                             run r17e
 =================================  ==========================================================
-power on the bench workload        65.4 mW, of which 35.3 mW in the ten SRAM macros and
-                                   10.7 mW in the clock tree
-static drop, VDD                   6.50 mV (0.93%), at a clock buffer of the register tree
-static drop, VSS                   6.73 mV (0.96%), at a leaf clock buffer beside it
+power on the bench workload        65.3 mW, of which 35.3 mW in the ten SRAM macros and
+                                   10.8 mW in the clock tree
+static drop, VDD                   7.90 mV (1.13%), at a clock cell of the register tree
+static drop, VSS                   7.14 mV (1.02%), at a gated branch's root buffer beside it
 =================================  ==========================================================
 
-The block keeps more than half of its 2% for margin, so the chip's grid above it may take up to about 1%
+The block keeps 0.87% of its 2% for margin, so the chip's grid above it may take up to 0.87%
 without the total passing 2%.
 
 Clocks
@@ -105,22 +105,22 @@ that much earlier than to the neighbors' registers.
 ==========  ==========  ==========  ==========  ==============================================
 clock       SS          TT          FF          source
 ==========  ==========  ==========  ==========  ==============================================
-clk         305.3 ps    241.1 ps    204.7 ps    run r16, the Liberty models' ``comment``
-reg_clk     192.3 ps    142.7 ps    114.0 ps    run r16, the Liberty models' ``comment``
+clk         313.5 ps    249.2 ps    212.5 ps    run r17e, the Liberty models' ``comment``
+reg_clk     192.3 ps    143.0 ps    114.4 ps    run r17e, the Liberty models' ``comment``
 ==========  ==========  ==========  ==========  ==============================================
 
-Sign-off reports a later mean for clk on the same layout: 320.8 ps at SS, 250.3 ps at TT and 210.7 ps at FF
-in run r16 (run r15: 395.6, 305.3 and 254.1 ps, against the models' 376.7, 293.6 and 246.3 ps). Our constraints drive every input, clk included, through a BUFx4_ASAP7_75t_L, and sign-off counts
+Sign-off reports a later mean for clk on the same layout: 332.3 ps at SS, 260.9 ps at TT and 220.3 ps at FF
+in run r17e (run r16: 320.8, 250.3 and 210.7 ps, against the models' 305.3, 241.1 and 204.7 ps). Our constraints drive every input, clk included, through a BUFx4_ASAP7_75t_L, and sign-off counts
 the arrival from that buffer's input. The BUFx4, with its delay into the clk net and the slew that it gives
-the first clock buffer, adds 18.9 ps at SS, 11.7 ps at TT and 7.8 ps at FF in run r15 (15.5, 9.2 and 6.0 ps in r16, whose first
-clock buffers are different), which is the whole difference.
+the first clock buffer, adds 18.8 ps at SS, 11.7 ps at TT and 7.8 ps at FF in run r17e (15.5, 9.2 and 6.0 ps
+in r16, whose first clock buffers are different), which is the whole difference.
 In the chip the last buffer of the chip's own tree takes the place of that BUFx4. A chip-level timer
 therefore adds its own arrival at the block's clock pin to the figures above, and must not add the BUFx4 on
 top. The models are written without the outside driver for the same reason.
 
 The models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give the earliest and latest register
-instead (237.3 ps and 371.3 ps for a rising clk at SS in run r16; 281 ps and 449 ps in run r14). A tree that
-balances the block to the latest register takes about 66 ps from the block's input budgets at SS.
+instead (259.8 ps and 368.3 ps for a rising clk at SS in run r17e; 237.3 ps and 371.3 ps in run r16). A tree
+that balances the block to the latest register takes about 55 ps from the block's input budgets at SS.
 
 Resets
 ======
@@ -179,15 +179,15 @@ outside delays:
 - hold + U\ :sub:`hold` <= L + D\ :sub:`min` at every input,
 - clock-to-output at 5 fF + O\ :sub:`max` + U\ :sub:`setup` <= T + L at every output.
 
-``scripts/check_handoff.py`` checks this for every port and corner. Its least margins on the views of run r16,
-without OCV:
+``scripts/check_handoff.py`` checks this for every port and corner. Its least margins on the views of run
+r17e, without OCV:
 
 =======  ==============================  ==============================  ===============================
 corner   setup                           hold                            clock-to-output
 =======  ==============================  ==============================  ===============================
-SS       75.5 ps at out_ready            99.2 ps at reg_wdata[21]        221.0 ps at out_valid
-TT       197.2 ps at out_ready           62.1 ps at luma_valid           315.1 ps at out_valid
-FF       267.0 ps at out_ready           41.4 ps at luma_valid           349.2 ps at pt_out_side[24]
+SS       83.7 ps at out_ready            75.7 ps at reg_wdata[13]        199.3 ps at out_valid
+TT       202.0 ps at out_ready           51.5 ps at reg_wdata[13]        301.2 ps at out_valid
+FF       265.7 ps at out_ready           33.7 ps at reg_wdata[13]        360.4 ps at out_valid
 =======  ==============================  ==============================  ===============================
 
 We compared the rule with OpenROAD's own timing of run r15 in a session of each corner, with the derates
@@ -216,8 +216,8 @@ Four inputs (reg_wdata[14], reg_wdata[15], reg_wdata[30] and reg_wdata[31]) are 
 have no arc, and reg_rdata[31] is tied to 0 and has none either. test_mode and scan_en have no arc, since
 they are constant in func mode. In run r14 scan_in[0] had no clk arc either, because its chain began on a
 register-port flop clocked by reg_clk, and the cross-check failed on it (in r15 scan_out[0], at a chain's
-end). The flow now keeps every chain's placed head and tail, which are clk flops, and in run r16 every scan
-port has its clk arc.
+end). The flow now keeps every chain's placed head and tail, which are clk flops, and since run r16 every
+scan port has its clk arc.
 
 Pass-through bus
 ================
@@ -226,9 +226,8 @@ pt_out_data and pt_out_side show the value that pt_in_data and pt_in_side had tw
 earlier, exactly. The bus has two register stages, one in a strip at each end of the bank row, no reset, and
 runs on through a core reset. Its value in the first two cycles after power-up is unknown. Between the
 stages each bit crosses the core on M6 over the banks, through one repeater in each bank pair's channel, in
-the row of its west flop (in run r16 the crossing stays in the row, but 283 of the 288 bits leave the row's height on the
-input stage, whose hold buffers spill south of the west strip; run r14: 201 bits, through repeaters in the
-bands). Its input budget is 550 ps and its output budget 500 ps, since the neighbors are far.
+the row of its west flop (in run r17e the crossing stays in the row, but 162 of the 288 bits leave the row's
+height on the input stage, whose hold buffers spill out of the west strip; run r16: 283 bits). Its input budget is 550 ps and its output budget 500 ps, since the neighbors are far.
 
 Test
 ====
@@ -238,7 +237,7 @@ clocks the register port. In func mode test_mode and scan_en must be held at 0. 
 while scan_en is 1. Scan is full, and only the four flops of the two reset synchronizers are left out.
 
 ===============  ===================  ========================================================
-chain            flops, run r16       ports
+chain            flops, run r17e      ports
 ===============  ===================  ========================================================
 0                1,280                scan_in[k] on the north edge, scan_out[k] on the south
 1 to 7           1,281
@@ -291,8 +290,8 @@ rule above. The SDCs may use only SDC commands and name only ports and instances
 ``make handoff-faults`` plants a swapped pair of pass-through pins in the LEF, a missing setup arc in the SS
 model and an FF model taken from the SS session, and passes only when the check reports each of them.
 
-The views of runs r10 and r16 were built by ``make handoff`` on those runs' layouts, with this cross-check
-passing (run r16: 846 ports, 0 problems). Those of run r14 fail it at scan_in[0] (above), and those of run
+The views of runs r10, r16 and r17e were built by ``make handoff`` on those runs' layouts, with this
+cross-check passing (run r17e: 846 ports, 0 problems). Those of run r14 fail it at scan_in[0] (above), and those of run
 r15 at scan_out[0] in all three models, because r15's chain 0 ends on a reg_clk flop.
 The abstract as OpenROAD writes it obstructed M8 and M9 over the whole block, power pins included, and the
 models gave VDD and VSS as signal inputs. The hand-off script now removes those obstructions and declares the
@@ -314,9 +313,10 @@ The output sink may hold out_ready low for any time. The block then stops, and l
 Known weaknesses and what was not checked
 =========================================
 
-- Run r16 is not signed off. Hold at FF in the test modes (-0.09 ps at one endpoint inside the block) and
-  the slew at 133 scan-enable pins of clock-gate clones (up to 532 ps at SS against Liberty's 320 ps) are
-  open, and the views carry them. Neither touches a port path in func.
+- Run r17e is not signed off. Sign-off's rtl check is open on a fault of the command, and the project's
+  own checks miss the clock tree's skew and insertion delay at SS and the pass-through bus's route within
+  the bank row (*Tenon-CWF release notes*). Hold in the test modes is met at FF by 0.03 ps, at reg_wdata[13]
+  into the register port, so the chip's own test-mode timing of that input has no margin inside the block.
 - The timing models carry no on-chip variation derate, because the model writer sets the derates aside,
   and the SRAM macros have only a typical timing view, so all timing through them is an estimate. The budget
   margins above are therefore without OCV. With OCV the pass-through inputs miss their hold budget at TT:

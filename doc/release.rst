@@ -2,10 +2,80 @@
 Tenon-CWF release notes
 ===========================
 
-Release 1.0 of ``tenon_cwf`` will be the first hand-over whose ``signoff run signoff/tenon_cwf.toml
---release`` fails only on rows of ``signoff/pending`` whose reason starts with ``tool:``. None has so far.
-Until then the block goes to chip integration as preliminary hand-offs, each the views of one run, so that the
-chip team can place, route and time against a real abstract. The block is **not signed off**.
+Release 1.0 of ``tenon_cwf`` is the first hand-over whose ``signoff run signoff/tenon_cwf.toml --release``
+fails only on rows of ``signoff/pending`` whose reason starts with ``tool:``. The block is **not signed
+off**: one sign-off row and two of the project's own checks stay open, and each is listed below with its
+figure and cause. Earlier hand-overs were preliminary hand-offs, each the views of one run, so that the chip
+team could place, route and time against a real abstract.
+
+Release 1.0
+===========
+
+The views of run r17e. ``make signoff`` ran from a clean clone of commit 4002a3f; its sign-off failed at one
+pin's slew, and the ECO stage of commit 9f48dcf, which differs from 4002a3f only in ``flow/eco.tcl``, resized
+that pin's driver on the routed layout. The sign-off command and the own checks then ran on the ECO's layout
+as ``make signoff`` runs them, followed by ``make handoff`` and ``signoff run --release`` on the same layout.
+``make signoff`` has not run end to end on 9f48dcf (run record r17).
+
+``signoff run signoff/tenon_cwf.toml --record`` on the ECO's layout gave SIGNOFF OPEN: 27 checks passed and
+rtl is open on its ``tool:`` row. ``signoff run signoff/tenon_cwf.toml --release`` on the same layout gave
+SIGNOFF FAIL with 28 checks passed and only rtl failed, the ``tool:`` row that a release bar does not
+excuse.
+
+Open at release:
+
+=========================  ===============================================================================
+item                       figure and cause
+=========================  ===============================================================================
+rtl (sign-off, ``tool:``)  97 differences at cycle 0 in the random runs, all in registers that read register
+                           clones, which the command starts from values of their own. The formal part of the
+                           check passes, equiv proves the final netlist equal to the synthesized one, and the
+                           same check passes on the synthesized netlist (``make own-rtl-synth``).
+own clock check            skew 96.5 ps over the flops at SS against 80 ps, latest flop 406.8 ps against 400
+                           ps; FF passes (79.7 ps). The whole-run trees keep the late gates raised a level,
+                           which load the upper tree nets. Fourth run to miss.
+own pass-through check     162 of 288 bits leave the bank row's height on the input stage, whose 3 to 5 hold
+                           buffers a bit overflow the 5 um west strip. The crossing itself stays in the row.
+                           Fourth run to miss.
+=========================  ===============================================================================
+
+Met with little margin: hold in shift and capture at FF, +0.03 ps at reg_wdata[13] into the register port,
+a path that only the test modes time; the worst slew at SS, 312.8 ps against 320 ps.
+
+The project's own checks on r17e are in the README, with the figures of every target.
+
+Views
+-----
+
+``make handoff`` writes the views to ``build/handoff`` and checks them against each other with
+``scripts/check_handoff.py``. On r17e the cross-check passes at all 846 ports, scan_in and scan_out included
+(no arc is needed at scan_en, test_mode, the four unread reg_wdata bits and the tied reg_rdata[31]). Its least
+margins are 83.7 ps of setup at out_ready at SS, 33.7 ps of hold at reg_wdata[13] at FF and 199.3 ps of
+clock-to-output at out_valid at SS.
+
+===========================  ==================================  ==========================================
+file                         view                                corners and modes
+===========================  ==================================  ==========================================
+``tenon_cwf.gds``            filled layout                       none
+``tenon_cwf.lef``            abstract: size, pins, obstructions  none
+                             on M1 to M7, power pins on M8, M9
+``tenon_cwf.v``              netlist, without fill and taps      none
+``tenon_cwf.spef``           extracted parasitics                the kit's one set of extraction rules
+``tenon_cwf_ss.lib``         timing model                        SS, func
+``tenon_cwf_tt.lib``         timing model                        TT, func
+``tenon_cwf_ff.lib``         timing model                        FF, func
+``tenon_cwf.func.sdc``       constraints                         func
+``tenon_cwf.shift.sdc``      constraints                         shift
+``tenon_cwf.capture.sdc``    constraints                         capture
+``tenon_cwf.pin_order``      pass-through pin order              none
+``tenon_cwf.scan_chains``    scan chain order                    shift
+===========================  ==================================  ==========================================
+
+Each timing model was written in an OpenROAD session with only its own corner loaded, from constraints
+without the ports' driving cells, so the chip's own drivers apply, and before the SDC of its mode was
+written. The models carry no on-chip variation. Their mean clk arrival (313.5 ps at SS, 249.2 ps at TT, 212.5
+ps at FF) is counted from the clock pin; sign-off's (332.3, 260.9 and 220.3 ps) includes the BUFx4 that the
+constraints put on the pin (*Tenon-CWF integration notes*, section Clocks).
 
 Preliminary hand-off 0.9.1
 ==========================
@@ -33,38 +103,7 @@ rtl                        the formal part passes; the random runs report 98 dif
 
 The project's own checks on r16 are in the README, with the figures of every target.
 
-Views
------
-
-``make handoff`` writes the views to ``build/handoff`` and checks them against each other with
-``scripts/check_handoff.py``. On r16 the cross-check passes at all 846 ports, scan_in and scan_out included
-(no arc is needed at scan_en, test_mode, the four unread reg_wdata bits and the tied reg_rdata[31]). Its least
-margins are 75.5 ps of setup at out_ready at SS, 41.4 ps of hold at luma_valid at FF and 221.0 ps of
-clock-to-output at out_valid at SS.
-
-===========================  ==================================  ==========================================
-file                         view                                corners and modes
-===========================  ==================================  ==========================================
-``tenon_cwf.gds``            filled layout                       none
-``tenon_cwf.lef``            abstract: size, pins, obstructions  none
-                             on M1 to M7, power pins on M8, M9
-``tenon_cwf.v``              netlist, without fill and taps      none
-``tenon_cwf.spef``           extracted parasitics                the kit's one set of extraction rules
-``tenon_cwf_ss.lib``         timing model                        SS, func
-``tenon_cwf_tt.lib``         timing model                        TT, func
-``tenon_cwf_ff.lib``         timing model                        FF, func
-``tenon_cwf.func.sdc``       constraints                         func
-``tenon_cwf.shift.sdc``      constraints                         shift
-``tenon_cwf.capture.sdc``    constraints                         capture
-``tenon_cwf.pin_order``      pass-through pin order              none
-``tenon_cwf.scan_chains``    scan chain order                    shift
-===========================  ==================================  ==========================================
-
-Each timing model was written in an OpenROAD session with only its own corner loaded, from constraints
-without the ports' driving cells, so the chip's own drivers apply, and before the SDC of its mode was
-written. The models carry no on-chip variation. Their mean clk arrival (305.3 ps at SS, 241.1 ps at TT, 204.7
-ps at FF) is counted from the clock pin; sign-off's (320.8, 250.3 and 210.7 ps) includes the BUFx4 that the
-constraints put on the pin (*Tenon-CWF integration notes*, section Clocks).
+Its views passed the cross-check at all 846 ports.
 
 Preliminary hand-off 0.9
 ========================

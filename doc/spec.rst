@@ -562,7 +562,8 @@ minimum input delay is 0, counted from the reference register nearest the flops'
 sign-off times the launch on that register's early clock and the capture on the flop's late clock, so at FF a
 flop clocked at the mean already needs about 25 ps besides the 8 ps of uncertainty and its own hold time.
 The input path has only the port's input buffer (about 11 ps), and the rest is hold buffers. In r16 the
-stage clocked 16 to 36 ps after the mean at FF, and each bit took 4 to 7 hold buffers, 1,618 for the 288 bits.
+stage clocked 1 to 21 ps after the flops' mean at FF, its late clock 30 to 53 ps after the reference
+register's early clock, and each bit took 4 to 7 hold buffers, 1,618 for the 288 bits.
 The 5 um west strip has room beside its flops, input buffers and scan inverters for one or two more cells per
 bit within the bank row's height, so most of the hold buffers spilled north and south of the row.
 
@@ -571,7 +572,9 @@ flops and put on twins of those leaves, and all its leaves hang on one BUFx24 be
 tapped on the ungated tree net at which the stage lands closest to 30 ps before the flops' mean at SS, and
 BUFx2 delay buffers ahead of it take up a tap that is early. Thirty ps keeps the stage inside the skew bound
 of 40 ps either side of the mean (below), and inside sign-off's 50 ps for port registers. The tree's levels are
-about 30 ps apart at SS, so the tap alone cannot be chosen finer.
+about 30 ps apart at SS, so the tap alone cannot be chosen finer. In run r17 the stage clocked 22 to 27 ps
+before the mean at SS and took 3 to 5 hold buffers a bit (1,013 in all), still more than the strip holds,
+because the capture clock's OCV spread alone nearly fills the hold window at FF.
 
 Trunk and depth
 ---------------
@@ -651,7 +654,9 @@ delay 492.1 ps), and the row copies clocked 13.5 and 21.2 ps after the flops' me
 insertion delay (133.4 and 492.3 ps). At the clock-tree stage, with placement-based parasitics, the tree of
 trial c1 gives 343.4 to 400.7 ps at SS (skew 57.4 ps), the macros 18 to 64 ps early and every port register
 within 26.7 ps of their mean. Run r16, the first whole run with this tree, misses on the extracted layout: 301.5 to
-406.5 ps at SS (skew 105.0 ps) and 91.4 ps of skew at FF, with the macros 10 to 67 ps early (run record r16).
+406.5 ps at SS (skew 105.0 ps) and 91.4 ps of skew at FF, with the macros 10 to 67 ps early (run record r16). Run r17 reads 310.3 to
+406.8 ps at SS (skew 96.5 ps) and 79.7 ps of skew at FF, with the macros 23.8 to 52.5 ps early (run record
+r17).
 
 Vt mix
 ======

@@ -267,8 +267,9 @@ if {[llength $early]} {
 }
 
 # Pass-through input stage clocked early
-# Its inputs arrive with no minimum delay after the flops' mean clock, and in r16, clocked 16 to 36 ps
-# after that mean at FF, each bit needed 4 to 7 hold buffers, which overflowed the 5 um west strip.
+# Its inputs may change right after the early clock of the register nearest the flops' mean, and the
+# stage captures on its own late clock. In r16, clocked up to 21 ps after the mean at FF, each bit needed
+# 4 to 7 hold buffers, which overflowed the 5 um west strip.
 # We clock it about 30 ps before the flops' mean at SS, inside the skew bound of 40 ps either side of the
 # mean, which cuts the hold buffers to one or two per bit.
 proc flop_mean {} {

@@ -28,6 +28,9 @@ r15   d493172   2       sign-off           +30.0     0.0         +1.5    0      
 r15e  c184507   2       ECO on r15,        +28.8     0.0         -6.8    n/a       n/a    24,240
                         clocks, routing
 r16   62cce23   2       sign-off           +15.0     0.0         -0.1    0         0      24,240
+r17   4002a3f   2       sign-off           +29.0     0.0         +0.03   0         0      24,240
+r17e  9f48dcf   2       ECO on r17,        +29.0     0.0         +0.03   n/a       0      24,240
+                        sign-off
 ====  ========  ======  =================  ========  ==========  ======  ========  =====  ============
 
 From r10 on the figures are sign-off's, on extracted parasitics; before that they are the flow's own view.
