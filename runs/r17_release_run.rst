@@ -124,7 +124,7 @@ internal: configuration                           424    5.7%         317       
 internal: fill lane 1                             364    4.9%         320        0       44      102
 internal: fill window                             221    3.0%         206        1       14      135
 internal: fill controller                         183    2.4%         159        1       23       64
-internal: tile controller, pass-through,          186    2.5%         172        5        9      174
+internal: tile controller, pass-through,          166    2.2%         153        4        9      145
 luma loader, bank pairs, reset synchronizer
 macro inputs: banks                               105    1.4%          71       34        0        0
 macro inputs: row copies                           67    0.9%          36        0       31        0
@@ -217,9 +217,29 @@ Setup at SS gained 14 ps and the port registers' spread 5 ps. The worst setup pa
 clone's enable from out_ready (+29.0 ps). The drop rose to 1.13% on VDD at 65.3 mW, because the test-mode repairs
 and the pass-through branch put more clock cells near (110, 50) um, where the worst point now is. The hold
 buffers by stage are 5,360 at the tree, 385 in capture at the tree (shift none), and 788 at global route
-and its three sessions (capture and the stage's own repair 578, shift 6, func 204). By place the pass-through
-input stage fell from 1,618 to 1,013 (3 to 5 a bit, median 3.5), and the other classes stayed within about
-20% of r16's.
+and its three sessions (capture and the stage's own repair 578, shift 6, func 204). By place, from ``scripts/hold_place.tcl``
+on r17's database (the ECO added none):
+
+============================================  =======  =======
+class                                         r16      r17
+============================================  =======  =======
+first stage: pass-through (pt_in_*)             1,618    1,013
+first stage: other inputs                         818      785
+register port                                     116       89
+internal: warp unit                             1,110    1,288
+internal: fill lanes 0 and 1                    1,377      973
+internal: output formatter                        478      453
+internal: configuration                           424      394
+internal: fill window and fill controller         404      469
+internal: other units, output ports               166      183
+macro inputs                                      172      223
+shared                                            803      663
+total                                           7,486    6,533
+scan links (every endpoint an SI pin)           1,692    1,747
+============================================  =======  =======
+
+The pass-through stage now takes 3 to 5 buffers a bit (median 3.5). Lane 0 fell by 410, and the warp unit
+rose by 178.
 
 Open after r17e
 ---------------
