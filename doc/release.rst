@@ -94,7 +94,7 @@ check                      r16
 =========================  ===============================================================================
 electrical                 133 SE pins of clock-gate clones over the Liberty slew limit at SS (532 ps
                            against 320 ps), 11 at TT, 2 at FF. The clones were added after scan_en was
-                           buffered; the flow now splits the gates first, not yet run.
+                           buffered; the flow now splits the gates first, and run r17 has no SE pin over.
 slack                      setup met in every mode and corner (+15.0 ps at SS); hold met in func (+8.5 ps
                            at FF); -0.09 ps at FF at one endpoint in shift and capture
 rtl                        the formal part passes; the random runs report 98 differences at cycle 0, all in

@@ -133,8 +133,8 @@ The SE pins of the clones behind one buffer saw up to 532 ps of slew at SS again
 
 ``flow/cts_pre.tcl`` now splits the gates before that repair. Run again at the clock-tree stage on r16's
 placement (placement parasitics, scan_en freed from case analysis), the worst SE pin at SS comes to 206 ps
-against 496 ps with r16's own order, and none of the 150 gates' SE pins is over 320 ps. No whole run has
-carried it yet.
+against 496 ps with r16's own order, and none of the 150 gates' SE pins is over 320 ps. Run r17 was the
+first whole run to carry it, with no SE pin over the limit (run record r17).
 
 The one hold miss is a path that only the test modes time, from the configuration's read data to the
 register port's read register, -0.09 ps at FF. The test-mode repairs at the clock-tree stage left it at
