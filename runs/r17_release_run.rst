@@ -41,8 +41,9 @@ Pass-through input stage
 The west stage's inputs have a minimum input delay of 0, counted from the register that sign-off picks
 nearest the flops' mean arrival. For hold, sign-off launches them on that register's early clock and
 captures on the flop's late clock. On r16's final layout at FF (extracted, one corner loaded), the stage
-clocked 1.3 to 21.4 ps after the flops' mean (median 13.9 ps), its late clock 30 to 53 ps after the
-reference's early clock. Bit 254 shows the result:
+clocked 1.3 to 21.4 ps after the mean of all clk registers (median 13.9 ps) and -10.5 to +9.5 ps around the
+port registers' mean (222.6 ps), each midway between its early and late arrival, and its late clock came 30
+to 53 ps after the reference's early clock. Bit 254 shows the result:
 
 ::
 
