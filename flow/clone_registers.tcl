@@ -214,7 +214,15 @@ foreach inst $order {
   foreach load $loads {
     [lindex $load 0] disconnect
   }
-  foreach repeater [lsort -unique $repeaters] {
+  # Each repeater once, in the order found. Sorting the handles would order them by memory address, and
+  # the IDs that the clones reuse then changed from run to run, and with them the placement.
+  set unique {}
+  foreach repeater $repeaters {
+    if {$repeater ni $unique} {
+      lappend unique $repeater
+    }
+  }
+  foreach repeater $unique {
     foreach iterm [$repeater getITerms] {
       set repeater_net [$iterm getNet]
       if {$repeater_net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
