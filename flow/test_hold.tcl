@@ -14,19 +14,25 @@ set stage $::env(TEST_HOLD_STAGE)
 set database [dict get {cts 4_cts.odb grt 5_1_grt.odb} $stage]
 read_db $::env(RESULTS_DIR)/$database
 set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
-set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
 
-# parasitics of the stage
+# Parasitics of the stage, then the constraints
+# The port budgets count from the register nearest the mean clock arrival, which the constraints pick
+# when they are read. Read before the global-route parasitics, the pick moved every port path by 6.9 ps at
+# FF against sign-off's on r17 (run record r18). The placement estimate needs the clocks for its clock
+# wires, so at the tree stage the constraints come first.
 if {$stage eq "grt"} {
   source $::env(PROJECT_ROOT)/flow/grt_pre.tcl
   global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_${stage}_$mode.rpt
   estimate_parasitics -global_routing
+  read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
 } else {
+  read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 }
 
