@@ -9,12 +9,12 @@ SIGNOFF_OUT := build/signoff
 include flow/flow.mk
 include scripts/own_checks.mk
 
-.PHONY: all ci test model-test cases cases-check unit bench sign-function sign-early signoff handoff clean
+.PHONY: all ci test model-test cases cases-check eco-needed-cases unit bench sign-function sign-early signoff handoff clean
 
 all: place
 
 # continuous integration: everything below, about twenty minutes
-ci: model-test cases-check unit sign-function flow-check sign-early floorplan-bad
+ci: model-test cases-check eco-needed-cases unit sign-function flow-check sign-early floorplan-bad
 
 test: ci
 
@@ -29,7 +29,7 @@ cases:
 cases-check:
 	rm -rf build/cases && mkdir -p build/cases
 	python3 model/gen_cases.py --out build/cases
-	diff -r -x README.rst -x floorplan_bad -x handoff_bad -x passthrough_detour tests/cases build/cases
+	diff -r -x README.rst -x floorplan_bad -x handoff_bad -x passthrough_detour -x eco_needed tests/cases build/cases
 
 # unit benches
 unit:
@@ -51,24 +51,46 @@ clean:
 	rm -rf build/*
 
 # Full sign-off, outside CI and some hours long: the flow to GDS, the sign-off command on the routed
-# design and our own checks. Where the command fails on the flow's layout, the ECO stage (make eco)
-# works on that layout from sign-off's reports, and the command and our checks then judge the ECO's
-# layout. Every part runs, and the target fails unless the last verdict is SIGNOFF PASS and every own
-# check passes.
+# design and our own checks. The ECO stage (make eco) takes the flow's layout when the command fails on it
+# or when its hold slack in any mode and corner is under the trigger of the specification, section Clock
+# tree (scripts/eco_needed.py prints each reason). The command and our checks then judge the ECO's layout.
+# Every part runs, and the target fails unless the last verdict is SIGNOFF PASS and every own check passes.
+# SIGNOFF_JUDGED names the results that sign-off judged last, for make handoff.
 ECO_SIGNOFF_OUT := $(SIGNOFF_OUT)/eco
 signoff: final
 	mkdir -p $(SIGNOFF_OUT)
+	rm -f $(SIGNOFF_JUDGED)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record 2>&1 | tee $(SIGNOFF_OUT)/full.log; \
-	if grep -q "^SIGNOFF FAIL" $(SIGNOFF_OUT)/full.log; then \
+	python3 scripts/eco_needed.py --trigger-ps $(ECO_HOLD_TRIGGER_PS) $(SIGNOFF_OUT)/tenon_cwf/report.json \
+		> $(SIGNOFF_OUT)/eco_needed.log; \
+	needed=$$?; \
+	cat $(SIGNOFF_OUT)/eco_needed.log; \
+	if [ $$needed -ne 0 ] || grep -q "^SIGNOFF FAIL" $(SIGNOFF_OUT)/full.log; then \
 		$(MAKE) --no-print-directory eco || status=1; \
 		signoff run $(SIGNOFF_CONFIG) --record -D results=$(ECO_RESULTS) --out $(ECO_SIGNOFF_OUT) 2>&1 | \
 			tee $(SIGNOFF_OUT)/eco.log; \
+		echo $(abspath $(ECO_RESULTS)) > $(SIGNOFF_JUDGED); \
 		grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/eco.log || status=1; \
 		$(MAKE) -k --no-print-directory own-checks OWN_ODB=$(ECO_RESULTS)/6_final.odb \
 			OWN_SPEF=$(ECO_RESULTS)/6_final.spef OWN_DEF=$(ECO_RESULTS)/6_final.def || status=1; \
 	else \
+		echo $(abspath $(FLOW_RESULTS)) > $(SIGNOFF_JUDGED); \
 		grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/full.log || status=1; \
 		$(MAKE) -k --no-print-directory own-checks || status=1; \
 	fi; \
 	exit $$status
+
+# The ECO decision must fail on a hold figure under the trigger and on a missing one, each with its
+# reason, and keep a report whose figures are all clear.
+eco-needed-cases:
+	mkdir -p build/eco_needed
+	for case in below_margin missing_figure; do \
+		! python3 scripts/eco_needed.py --trigger-ps $(ECO_HOLD_TRIGGER_PS) tests/cases/eco_needed/$$case.json \
+			> build/eco_needed/$$case.out || { echo "eco-needed-cases: $$case kept the layout"; exit 1; }; \
+		grep "^$$case: " tests/cases/eco_needed/expected.txt | \
+		while read -r line; do \
+			grep -qF -- "eco needed: $${line#$$case: }" build/eco_needed/$$case.out || { echo "not reported: $$line"; exit 1; }; \
+		done || exit 1; \
+	done
+	python3 scripts/eco_needed.py --trigger-ps $(ECO_HOLD_TRIGGER_PS) tests/cases/eco_needed/clear.json

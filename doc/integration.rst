@@ -252,8 +252,9 @@ the final netlist shifts a pattern through all eight chains (``make own-scan``).
 Views
 =====
 
-``make handoff`` builds the views into ``build/handoff`` from the flow's base results, and then runs the
-cross-check. ``HANDOFF_SOURCE`` names another results folder, for example the ECO variant's
+``make handoff`` builds the views into ``build/handoff`` from the layout that ``make signoff`` judged last,
+which is the ECO variant's when the ECO ran and the flow's base results otherwise (or before any sign-off),
+and then runs the cross-check. ``HANDOFF_SOURCE`` names another results folder
 (``make handoff HANDOFF_SOURCE=build/flow/results/asap7/tenon_cwf/eco``). None of the views is kept in the
 repository.
 

@@ -620,6 +620,25 @@ alone. Hold is repaired to a margin of 15 ps in every mode. The repair at global
 func, and a margin of 25 ps there put 10,127 buffers on paths that func had left between 15 and 25 ps; r14
 missed three scan links in the test modes by up to 2.0 ps with 10 ps.
 
+Sign-off must then read at least 5 ps of hold in every mode and corner, or ``make signoff`` sends the
+routed layout to the ECO stage, even when the verdict passes. A layout that the flow's repairs closed as
+planned keeps about that much, since the last repair stops at 15 ps on the routing estimate and sign-off has
+read up to 10.3 ps less. An endpoint under 5 ps is one where the estimate missed by more, and the ECO is to
+repair it on the extracted parasitics in every mode. Today it repairs func alone, because this OpenROAD
+cannot time the three modes in one session (run record r18). In r17, sign-off read +0.03 ps at FF in shift
+and capture on the register-port input reg_wdata[13], which the last repair had read at 15.0 ps, and
++6.2 ps in func at FF, which alone would not take the ECO.
+
+The ECO repairs hold to a margin of 8 ps, which is the trigger and 3 ps for the difference between its
+own timing session and sign-off. On r17's layout, a session set up as the ECO's read exactly sign-off's
+worst hold slack in func at SS, TT and FF, and on 115 sampled func endpoints it read up to 2.6 ps more than
+sign-off. In capture it read up to 2.9 ps more on port inputs (reg_wdata[13] 13.5 ps against 10.7 ps at
+SS), because the session picks the port budgets' reference register from its own clock arrivals, over three
+corners and before the extraction is read, and sign-off picks it at each corner on the extraction (run
+record r18). Shift reads the same as capture once the session has sign-off's clock-gate models. With the
+kit's models, whose clock arc OpenSTA turns off when scan_en is held at 1, the flops behind clock gates have
+no clock in shift.
+
 The resizer's log counts fewer hold buffers than it places, because its count restarts whenever it takes
 buffers back. We count them in the database (instances named ``hold`` and a number): r16 has 7,486, where
 the logs add up to 3,876.

@@ -1,6 +1,7 @@
 # ECO on the routed database, up to the placed and globally routed result (flow/eco_route.tcl routes it)
-# Environment: ECO_SOURCE (the routed flow's results folder), RESULTS_DIR (this variant's) and, where they
-# exist, ECO_ROUTING_REPORT and ECO_SIGNOFF_REPORT (sign-off's routing report and report.json on the source).
+# Environment: ECO_SOURCE (the routed flow's results folder), RESULTS_DIR (this variant's), ECO_HOLD_MARGIN_PS
+# and, where they exist, ECO_ROUTING_REPORT and ECO_SIGNOFF_REPORT (sign-off's routing report and report.json
+# on the source).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
@@ -289,14 +290,13 @@ close $source
 close $copy
 utl::info FLW 961 "[dict size $indices] of [dict size $stale] nets on moved and new clock buffers taken out of the extraction"
 
-# Setup and hold. On r10 sign-off's extraction equalled the final report's and no endpoint read better
-# here than at sign-off, so the margin is for the nets that are routed again.
+# Setup and hold, to the hold margin derived in the specification, section Clock tree
 estimate_parasitics -placement
 foreach corner {ss tt ff} {
   read_spef -corner $corner $spef
 }
 repair_timing -setup -max_buffer_percent 1 -verbose
-repair_timing -hold -hold_margin 4 -max_buffer_percent 5 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 5 -verbose
 utl::info FLW 956 [format "after repair: setup %.1f ps, hold %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 

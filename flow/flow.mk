@@ -70,6 +70,10 @@ ECO_LOGS = $(FLOW_WORK)/logs/asap7/tenon_cwf/eco
 ECO_ROUTING_REPORT ?= $(FLOW_ROOT)/build/signoff/tenon_cwf/routing/violations.txt
 ECO_SIGNOFF_REPORT ?= $(FLOW_ROOT)/build/signoff/tenon_cwf/report.json
 ECO_ROUTE_ATTEMPTS ?= 3
+# hold margins of the specification, section Clock tree: sign-off's slack under which make signoff takes
+# the ECO, and the ECO's own repair margin
+ECO_HOLD_TRIGGER_PS ?= 5
+ECO_HOLD_MARGIN_PS ?= 8
 ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) \
@@ -80,7 +84,7 @@ eco: final
 		mkdir -p $(ECO_RESULTS) $(ECO_LOGS) && \
 		rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/eco_access_pins.txt $(ECO_LOGS)/6_1_eco_route_*.log && \
 		ECO_SOURCE=$(FLOW_RESULTS) ECO_ROUTING_REPORT=$(ECO_ROUTING_REPORT) ECO_SIGNOFF_REPORT=$(ECO_SIGNOFF_REPORT) \
-			$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+			ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
 		grep -q "FLW-0957" $(ECO_LOGS)/6_0_eco.log || exit 1; \
 		for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
 			ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_ACCESS_PINS=$(ECO_RESULTS)/eco_access_pins.txt \
@@ -99,10 +103,12 @@ eco: final
 
 # Views for chip integration: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each
 # mode, the pass-through pin order and the scan chains, then the views' cross-check. The SPEF is the final report's, since
-# the kit's extraction rules have one corner. HANDOFF_SOURCE names the results to hand off, for example the
-# ECO variant's; make builds first only the flow's own base or ECO results.
+# the kit's extraction rules have one corner. The views come from the results that make signoff judged last
+# (the ECO variant's when the ECO ran), or from the flow's base results before any sign-off.
+# HANDOFF_SOURCE overrides that; make builds first only the flow's own base or ECO results.
+SIGNOFF_JUDGED ?= $(FLOW_ROOT)/build/signoff/judged_results
 HANDOFF_DIR ?= $(FLOW_ROOT)/build/handoff
-HANDOFF_SOURCE ?= $(FLOW_RESULTS)
+HANDOFF_SOURCE ?= $(or $(shell cat $(SIGNOFF_JUDGED) 2>/dev/null),$(FLOW_RESULTS))
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_LAYERS ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 HANDOFF_STAGE = $(if $(filter $(abspath $(ECO_RESULTS)),$(abspath $(HANDOFF_SOURCE))),eco,\
