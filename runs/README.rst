@@ -33,6 +33,8 @@ r17e  9f48dcf   2       ECO on r17,        +29.0     0.0         +0.03   n/a    
                         sign-off
 r18   4526929   2       hold analysis on   n/a       n/a         n/a     n/a       n/a    24,240
                         r17's layout
+r20   d54561b   2       timing sessions    n/a       n/a         n/a     n/a       n/a    24,240
+                        on r17's layout
 ====  ========  ======  =================  ========  ==========  ======  ========  =====  ============
 
 From r10 on the figures are sign-off's, on extracted parasitics; before that they are the flow's own view.
