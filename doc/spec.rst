@@ -614,30 +614,37 @@ constraints (``flow/test_hold.tcl``). After global route the same sessions run a
 estimate, capture and shift first and then func, which repairs setup and hold once more because the test
 modes' buffers sit on its paths too. Without them r16 missed hold in both test modes by 0.09 ps at FF, on
 the configuration's read data into the register port, which the global-route stage had repaired in func
-alone. Hold is repaired to a margin of 15 ps in every mode. The repair at global route reads hold up to
-10.3 ps better than sign-off does on the extracted layout: in r10 no margin left 148 endpoints at up to
--8.6 ps at FF, and in r14 a margin of 10 ps left one at -0.3 ps. The test modes share most paths with
-func, and a margin of 25 ps there put 10,127 buffers on paths that func had left between 15 and 25 ps; r14
-missed three scan links in the test modes by up to 2.0 ps with 10 ps.
+alone.
 
-Sign-off must then read at least 5 ps of hold in every mode and corner, or ``make signoff`` sends the
-routed layout to the ECO stage, even when the verdict passes. A layout that the flow's repairs closed as
-planned keeps about that much, since the last repair stops at 15 ps on the routing estimate and sign-off has
-read up to 10.3 ps less. An endpoint under 5 ps is one where the estimate missed by more, and the ECO is to
-repair it on the extracted parasitics in every mode. Today it repairs func alone, because this OpenROAD
-cannot time the three modes in one session (run record r18). In r17, sign-off read +0.03 ps at FF in shift
-and capture on the register-port input reg_wdata[13], which the last repair had read at 15.0 ps, and
-+6.2 ps in func at FF, which alone would not take the ECO.
+Hold margins
+------------
 
-The ECO repairs hold to a margin of 8 ps, which is the trigger and 3 ps for the difference between its
-own timing session and sign-off. On r17's layout, a session set up as the ECO's read exactly sign-off's
-worst hold slack in func at SS, TT and FF, and on 115 sampled func endpoints it read up to 2.6 ps more than
-sign-off. In capture it read up to 2.9 ps more on port inputs (reg_wdata[13] 13.5 ps against 10.7 ps at
-SS), because the session picks the port budgets' reference register from its own clock arrivals, over three
-corners and before the extraction is read, and sign-off picks it at each corner on the extraction (run
-record r18). Shift reads the same as capture once the session has sign-off's clock-gate models. With the
-kit's models, whose clock arc OpenSTA turns off when scan_en is held at 1, the flops behind clock gates have
-no clock in shift.
+Hold is repaired three times, each time on a closer estimate: to 8 ps at the tree stage on placement
+parasitics, to 8 ps at global route on the routing estimate, and in the ECO on the extracted layout.
+
+Until r17 the first two repairs stopped at 15 ps. Run record r18 timed r17's layout at every endpoint and
+found that half of its 6,533 hold buffers were surplus at sign-off (3,164 could go and leave every endpoint
+above 3 ps), because each stage added its own 15 ps on top of the last. On endpoints within 30 ps of a miss,
+the global-route estimate reads hold better than the extraction by 0.6 ps at the median and 13 ps at the
+95th percentile. The tail, up to 40 ps, sits on flops behind clock gates, whose leaves the estimate makes
+faster than they route. A margin large enough for that tail would again buffer every endpoint, so the
+margin covers the common error and the ECO repairs the tail.
+
+Sign-off must then read at least 5 ps of hold in every mode and corner, or ``make signoff`` sends the routed
+layout to the ECO stage, even when the verdict passes (``scripts/eco_needed.py`` prints each reason). The 5
+ps is what we keep for the difference between this extraction and the one the chip's own sign-off will make,
+and for flat timing at the chip's top level, where hold inside a block reads 4 to 6 ps worse than in the
+block alone (the sign-off command's closing notes, section asap7).
+
+The ECO repairs hold in capture, shift and func, a session each and func last (``flow/eco_hold.tcl``), on
+the final report's extraction with the ECO's new and rerouted nets on the placement estimate, to a margin of
+8 ps. That is the trigger and 3 ps for the difference between the ECO's timing and sign-off's: on r17's
+layout a session set up as the ECO's read sign-off's worst hold exactly in func, and up to 2.9 ps more on
+port inputs in capture (run record r20). Each session reads the constraints after the extraction, because
+the port budgets' reference register is picked when they are read, and sign-off picks it on the
+extraction. Sign-off times shift with clock-gate models whose clock arc stays on when scan_en is held at 1,
+and its shift figures equal capture's. With the kit's models the shift session sees only the scan paths,
+so the capture session is the one that covers the flops behind clock gates in shift.
 
 The resizer's log counts fewer hold buffers than it places, because its count restarts whenever it takes
 buffers back. We count them in the database (instances named ``hold`` and a number): r16 has 7,486, where

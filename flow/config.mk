@@ -86,10 +86,11 @@ export CTS_GATE_SPAN = 60
 # No double-spacing rule on clock wires: in r10 the router and the checks read the corner spacing of
 # such a wire differently (one M3 marker). The tree runs on M5 to M7, where it has room.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
-# The last repair, at global route, reads hold up to 10.3 ps better than sign-off does on the
-# extracted layout (r10: margin 0 left -8.6 ps at FF; r14: margin 10 left -0.3 ps). The margin
-# covers that difference with 5 ps to spare.
-export HOLD_SLACK_MARGIN = 15
+# Hold margin of the tree stage and of global route. The ECO repairs what is left on the extracted
+# layout. On r17 (run record r18) half of the 6,533 hold buffers were surplus at sign-off, because each
+# stage repaired to 15 ps on its own estimate; the global-route estimate's error is under 13 ps on 95% of
+# the endpoints within 30 ps of a miss, and its tail (up to 40 ps, behind clock gates) is left to the ECO.
+export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 
 # routing and finishing

@@ -59,8 +59,9 @@ route: cts
 final: route
 	$(ORFS) finish
 
-# ECO on the routed database as a variant of its own: the edits and global route (flow/eco.tcl), the
-# detailed route (flow/eco_route.tcl), then the final report and GDS of that variant. Sign-off's routing
+# ECO on the routed database as a variant of its own: the edits and global route (flow/eco.tcl), hold in
+# capture, shift and func on the extraction, a session each (flow/eco_hold.tcl), the detailed route
+# (flow/eco_route.tcl), then the final report and GDS of that variant. Sign-off's routing
 # report and report.json on the source name nets to route again and early port registers, where they
 # exist. The run target does not return the script's status, so the logs are read.
 # A route that stops with DRT-1231 is run again with the named pins' nets torn up as well, and the last
@@ -86,6 +87,11 @@ eco: final
 		ECO_SOURCE=$(FLOW_RESULTS) ECO_ROUTING_REPORT=$(ECO_ROUTING_REPORT) ECO_SIGNOFF_REPORT=$(ECO_SIGNOFF_REPORT) \
 			ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
 		grep -q "FLW-0957" $(ECO_LOGS)/6_0_eco.log || exit 1; \
+		for mode in capture shift func; do \
+			ECO_SOURCE=$(FLOW_RESULTS) ECO_HOLD_MODE=$$mode ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
+				$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold_$$mode; \
+			grep -q "FLW-0987" $(ECO_LOGS)/6_0_eco_hold_$$mode.log || exit 1; \
+		done; \
 		for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
 			ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_ACCESS_PINS=$(ECO_RESULTS)/eco_access_pins.txt \
 				$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco_route_$$attempt; \

@@ -1,10 +1,10 @@
-r18: hold margins for the ECO, and the three modes in one session
+r20: hold margins for the ECO, and the three modes in one session
 =================================================================
 
 Run r17 passed sign-off's hold with +0.03 ps in shift and capture at FF and +6.2 ps in func at FF. Had
 the slew miss not failed it, ``make signoff`` would have kept that layout, because the ECO stage ran only on
 SIGNOFF FAIL. It now also runs when any ``hold_slack_<mode>_<corner>_ns`` in sign-off's ``report.json`` is
-under 5 ps, and the ECO repairs to 8 ps (*Tenon-CWF specification*, section Clock tree). Run r18 measured the
+under 5 ps, and the ECO repairs to 8 ps (*Tenon-CWF specification*, section Clock tree). Run r20 measured the
 figures behind both margins on r17's base layout (``6_final.odb`` and ``6_final.spef``, copied) and tried to
 time the three modes in one session. Every session ran at one or two threads on a copy of r17's results,
 with the flow's environment (``make orfs-run``).
