@@ -579,15 +579,93 @@ because the capture clock's OCV spread alone nearly fills the hold window at FF.
 Trunk and depth
 ---------------
 
-The trunk runs from the clk pin through the port's input buffer to the root BUFx24 and the builder's H-tree
-over the whole core, on M5 to M7. The builder keeps its buffers off the macros and their keep-outs. A flop's clock then passes
-the input buffer and eight or nine BUFx24 stages: the root, six levels of the H-tree, the leaf, and any
-delay that the builder adds to match the deepest gated branch. One BUFx24 stage with its wire takes 28 to
-33 ps at SS, and the pin and input buffer 50 ps, so the insertion delay is about 50 + 9 x 31 = 330 ps to
-the earliest flops and 370 ps at the mean. The gated branches, a gate tree of three stages, the gate itself
-(about 45 ps) and a tree of up to three stages below it, come to about the same depth, so the balancing
-adds at most one or two stages. The 400 ps bound below is then reachable with about 30 ps to spare at the
-mean and little at the latest flop (trial c1: 343 to 401 ps at SS).
+The trunk runs from the clk pin to the builder's root in the middle of the core and down its H-tree, on M5
+to M7. The builder keeps its buffers off the macros and their keep-outs. In run r17 an ungated flop's clock
+passes nine cells after the pin (``g_lane[0].u_fill_lane.stage2_product[164]``): a repair buffer on the wire
+from the pin, two delay buffers that match the register tree to the gates' tree, the register tree's root,
+four H-tree levels and the leaf. A gated flop's clock passes the repair buffer, the gates' tree of four
+BUFx24 with one delay buffer, the gate and two BUFx24 below it. That depth follows from the builder's binary
+H-tree, which halves the region once per level, and was never planned from the sink count. Run record r18
+plans it and tries the plan.
+
+Sinks. Counted on run r17's placed database after the gate split (trial t2 of run record r18), clk has
+these sinks:
+
+==========================================  ======  =====================================================
+sink                                        count   where the plan hangs it
+==========================================  ======  =====================================================
+ungated flops                               4,407   ungated leaves
+clock gates and their clones                152     branch nets
+flops behind the clock gates                5,770   leaves of their own gate
+macro clock pins (8 banks, 2 row copies)    12      a BUFx12f per macro, after the build
+clock mux test input                        1       an ungated trunk net, after the build
+==========================================  ======  =====================================================
+
+Three more gates sit on reg_clk's side of the clock mux. The core is 185 by 131 um, and the pin placer
+puts clk at the north-east corner of the die (186.0, 135.2 um), 177 um from the middle of the core and
+317 um from its far corner.
+
+Delay per stage. One BUFx24 stage, from a buffer's input to the next one's, takes at SS on r17's tree (its
+tree-stage database, placement parasitics with the clock wire on M5):
+
+==============================================  =======  ============
+half-perimeter of the net the stage drives      stages   mean delay
+==============================================  =======  ============
+under 20 um                                     134      31.8 ps
+20 to 40 um                                     261      36.6 ps
+40 to 80 um                                     215      43.0 ps
+over 80 um                                      41       58.8 ps
+==============================================  =======  ============
+
+Fewest stages. By fanout alone, the ungated flops need at least 184 leaves of 24 and these 8 taps under one
+root, so root, tap and leaf would do. The gates need 7 buffers above them, so a gated flop would see root,
+gate buffer, gate and leaf. Wire rules this out. A net longer than about 40 um costs more than a stage of its
+own (table above), and a root at the pin that drove the whole core took 287 ps on its own net (sketch s2 in
+run record r18). The 177 um from the pin to the middle of the core cost 78 ps with a BUFx24 at each end
+(trial t2).
+
+The planned trunk therefore keeps every net to one region of the core and to at most 20 loads, four under the
+fanout limit:
+
+* a BUFx24 at the clk pin, which drives the wire to the root,
+* the root at the centroid of its branches,
+* 9 branches, each taking the taps and clock gates of one region, found by halving the core along its longer
+  side in proportion to the number of branches on either side,
+* 13 taps over the ungated leaves, grouped the same way,
+* 259 ungated leaves and 366 gated leaves, each of at most 24 flops within 45 um at its flops' centroid.
+
+=========  =====================================================  ======================
+branch     cells after the pin                                    count
+=========  =====================================================  ======================
+ungated    pin buffer, root, branch, tap, leaf                    5 BUFx24
+gated      pin buffer, root, branch, clock gate, leaf             4 BUFx24 and the gate
+=========  =====================================================  ======================
+
+Gated branches are matched by depth, not by delay that the builder adds: the clock gate takes the tap's
+place. A gate is about 20 ps quicker than a tap, whose net spans a whole region, so the post-tree script's
+delay buffers take that up (123 BUFx2 ahead of 125 gates in trial t2, with no gate raised). The stages of
+this trunk are slower than the builder's (64.8 ps on average at SS in trial t2, against 39.1 ps in r17), so
+the estimate is the sum of the measured levels rather than a count: 83 ps to the root, 178 ps to the
+branches, 251 ps to the taps, 313 ps to the leaves and 355 ps to the flops at SS (trial t2). The pin alone
+takes 78 ps of that. With clk at the middle of the north edge the root is reached at 48 ps and the flops at
+302 ps (trial t3).
+
+Spare loads. After the build, ``flow/cts_post.tcl`` hangs more pins on the trunk: the pass-through west
+stage's BUFx24 (or the first of its delay buffers), the macros' BUFx12f buffers, any raised clock gate and
+the clock mux's test input. The plan keeps four spare pins on every trunk net for them, and the root, with 9
+branches, keeps 15. A raised gate goes to the root net, a macro to the branch net above its gated input
+registers or the tap net above ungated ones, and the pass-through stage and the clock mux to the ungated
+trunk net whose arrival suits them (the root net in trial t2). After the post-tree script in trial t2 the
+root carries 11 loads, the busiest branch 22, the busiest tap 20 and every leaf at most 24.
+
+The planned trunk is not in the flow. In trial t2 it lowered the mean insertion delay from 368.5 to 354.5 ps,
+the latest flop from 421.5 to 407.9 ps and the skew from 99.9 to 79.0 ps at SS at the tree stage, but the
+port registers spread 53.1 ps from their mean (r17: 45.8 ps, sign-off allows 50), and the tree stage's repair
+left setup at -16.4 ps at SS and hold at -29.1 ps at FF, both on the flops of the two latest leaves at the
+far ends of wide taps. The flow therefore keeps the builder's tree. Two changes are left for the trunk: taps
+bounded in span without overloading the root (in trial t4, taps within 60 um made 16 gates late enough to be
+raised onto the root, which then had 26 loads), and the clk pin at the middle of the north edge, which is the
+larger saving.
 
 Clock wires are routed on M5 to M7 with the default spacing (a double-spacing rule gave one corner-spacing
 marker in r10 that the router and the checks read differently), and the tree uses LVT buffers.
