@@ -665,7 +665,9 @@ left setup at -16.4 ps at SS and hold at -29.1 ps at FF, both on the flops of th
 far ends of wide taps. The flow therefore keeps the builder's tree. Two changes are left for the trunk: taps
 bounded in span without overloading the root (in trial t4, taps within 60 um made 16 gates late enough to be
 raised onto the root, which then had 26 loads), and the clk pin at the middle of the north edge, which is the
-larger saving.
+larger saving. The pin alone helps the builder's tree too. With clk moved to the middle of the north edge on
+r17's placed database (trial t5), that tree gave 333.1 ps at the mean, the latest flop at 385.7 ps, 84.0 ps of
+skew and port registers within 30.9 ps of their mean at SS, against 368.5, 421.5, 99.9 and 45.8 ps in place.
 
 Clock wires are routed on M5 to M7 with the default spacing (a double-spacing rule gave one corner-spacing
 marker in r10 that the router and the checks read differently), and the tree uses LVT buffers.

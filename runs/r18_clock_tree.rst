@@ -48,6 +48,7 @@ t2     our trunk, laid by a trial script at the end of ``flow/cts_pre.tcl`` (not
        on the register port only
 t3     t2 with the clk pin moved to the middle of the north edge before the tree (trial only)
 t4     t2 with taps of at most 20 leaves within 60 um (26 taps)
+t5     r17 with the clk pin moved as in t3 (trial only)
 =====  ======================================================================================
 
 =====  ===================  ===================  =========  ======  =======  =======  =======  ======  =======
@@ -64,6 +65,8 @@ t3     276.4 / 301.7 /      177.7 / 199.3 /      78.9 /     5-6,    24       5,2
        355.3                254.1                76.4       5-7                       +13.3
 t4     290.4 / 378.1 /      211.1 / 267.9 /      136.6 /    4-5,    24       4,720    -6.2 /   70.3    12:58
        427.0                315.4                104.3      5-8                       -35.9
+t5     301.7 / 333.1 /      186.2 / 211.7 /      84.0 /     7-8,    24       5,133    +2.8 /   30.9    14:50
+       385.7                259.9                73.8       6-9                       +10.2
 =====  ===================  ===================  =========  ======  =======  =======  =======  ======  =======
 
 All figures in ps, runtimes in minutes and seconds for the tree stage (r17: its own log). Stages are given
@@ -81,7 +84,7 @@ sketch  trunk                                                                flo
                                                                              max at SS
 ======  ===================================================================  =====================
 s1      root at the core's centroid, 4 buffers over 16 taps, 8 gate buffers  284.8 / 323.0 / 369.0
-        of any span, the builder's long-wire repair left on (one buffer added)
+        of any span, the builder's long-wire repair on (one buffer)
 s2      root at the pin with 25 loads                                        373.3 / 479.4 / 553.6
 s3      t2's trunk                                                           285.7 / 343.4 / 384.8
 s4      s3 with a level of 4 buffers between the root and 14 branches        304.6 / 351.7 / 391.1
@@ -97,8 +100,9 @@ clock pins arrived from 159.3 to 250.7 ps.
 Result
 ------
 
-None of the trials beats r17's tree, so the flow keeps it. The plan and these figures are in the
-specification, section Clock tree, subsection Trunk and depth.
+None of the trunks beats r17's tree, so the flow keeps it. What beats it is r17's own tree with the clk pin
+at the middle of the north edge (t5), a change to the placement that these trials could not try in full. The
+plan and these figures are in the specification, section Clock tree, subsection Trunk and depth.
 
 Our trunk (t2) cuts the depth from eight or nine cells after the pin to five or six (five to seven behind
 a clock gate), and brings each clock figure closer to its target: the mean 14.0 ps lower, the latest flop
@@ -146,9 +150,23 @@ Every figure got worse:
 The builder's own clusters of 24 flops (t1) gave 11.4 ps less skew than r17 but a later mean and latest flop,
 and no fewer cells.
 
-Next steps for the trunk, not yet tried: taps bounded in span, with the gates raised onto a branch net rather
-than the root, and the clk pin at the middle of the north edge in ``flow/pins.tcl``, which needs a whole run
-because it changes the placement.
+r17's tree with the clk pin at the middle of the north edge (t5) loses the repair buffer on the pin's wire,
+one cell on every path, and gains on every clock figure: the mean 35.4 ps lower, the latest flop at 385.7 ps
+(within the tree stage's target of 386 ps), skew 15.9 ps lower, the port registers within 30.9 ps of their
+mean instead of 45.8 ps, and 227 fewer hold buffers. Setup stays positive (+2.8 ps at SS, against +15.9 ps)
+and hold improves (+10.2 ps at FF, against +4.0 ps). The mean (333.1 ps) and skew (84.0 ps) still miss
+the tree stage's targets. The builder raised 88 late gates and put 30 delay buffers ahead of 33 gates:
+
+::
+
+   [INFO FLW-0999] trial: clk pin moved to 94.704 134.77
+   [INFO FLW-0955] 88 moves of late clock gates one level up their tree
+   [INFO FLW-0953] 30 delay buffers ahead of 33 clock gates; gated branches now -21.2 to 24.1 ps from the ungated mean of 328.4 ps
+   [INFO FLW-0980] 5133 hold buffers in the design after the tree stage's repair
+
+Next steps, not yet tried: the clk pin at the middle of the north edge in ``flow/pins.tcl``, which needs a
+whole run because the placement follows the pin, and, for our trunk, taps bounded in span with the gates
+raised onto a branch net rather than the root.
 
 Not checked: routed and extracted parasitics, the test modes' hold repairs, and sign-off. The trials ran
 beside another full build and other jobs, so their runtimes are not those of a quiet machine. Inside the tree,
