@@ -35,6 +35,8 @@ r18   4526929   2       hold analysis on   n/a       n/a         n/a     n/a    
                         r17's layout
 r20   d54561b   2       timing sessions    n/a       n/a         n/a     n/a       n/a    24,240
                         on r17's layout
+r21   d54561b   2       clock-tree trials  n/a       n/a         n/a     n/a       n/a    24,240
+                        on r17 placement
 ====  ========  ======  =================  ========  ==========  ======  ========  =====  ============
 
 From r10 on the figures are sign-off's, on extracted parasitics; before that they are the flow's own view.
