@@ -31,12 +31,18 @@ puts "pins: $pairs pass-through pairs placed from $::env(PIN_ORDER_FILE)"
 # copy beside the results, for the ECO variant and the hand-off
 file copy -force $::env(PIN_ORDER_FILE) $::env(RESULTS_DIR)/tenon_cwf.pin_order
 
+# The clock enters at the middle of the north edge, so that the tree's root sits near the core's centre
+# line. From the north-east corner, where the pin placer put it until r17, the trunk crossed 177 um to the
+# centre, and the tree-stage trial t5 with the pin moved read the flops' mean clock 35 ps earlier at SS.
+place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list [expr {$die_width / 2.0}] $die_height] \
+  -force_to_die_boundary
+
 # north and south groups
 set north {}
 set south {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {[$bterm getSigType] in {POWER GROUND} || [string match pt_* $name]} {
+  if {[$bterm getSigType] in {POWER GROUND} || [string match pt_* $name] || $name eq "clk"} {
     continue
   }
   if {[string match out_* $name] || [string match scan_out* $name]} {
