@@ -329,10 +329,17 @@ and run r05 has 10,005 scan flops, so a chain is 1,250 or 1,251 flops long and a
 100 MHz. A simulation of the scan netlist shifts a pattern through every chain. Run r14 has 10,247 scan
 flops with the register clones, in chains of 1,280 or 1,281.
 
-Once the clock tree is built, each chain is re-stitched along it (``flow/scan_restitch.tcl``). A chain keeps
-its flops and ports, but its flops are ordered by the clock net that clocks them, each net's flops by
-location, so that a scan link rarely joins two branches of the tree and needs a hold buffer. In r14 this
-cut the links between flops on different clock nets from 6,495 to 1,272.
+Once the clock tree is built, the chains are re-stitched along it (``flow/scan_restitch.tcl``). A scan link
+between two clock leaves (the nets that drive flop clock pins) may need hold buffers, and more of them when
+the two leaves hang under different parent nets. So the leaves are listed in tree order, depth first from the
+root and at each net the child nearest to the last leaf first, and the list is cut into the eight chains. A
+chain then holds whole leaves, and sibling leaves follow each other. The chains stay balanced to within one
+flop. Because a leaf holds 8 to 24 flops, the last 40 or so flops of a chain are a set of whole leaves from
+just further down the list whose sizes add up exactly. Within a leaf the flops go by nearest neighbour. Each
+chain keeps its ports and the head and tail flops that placement gave it, with their leaves, and the two stages
+of a synchronizer stay together, first stage ahead. On r17's placement (run r18) 916 of the 10,239 links join
+two leaves and 205 join leaves under different parents, against 1,355 and 1,090 with the earlier re-stitch,
+which kept each chain's placed flops.
 
 scan_en reaches every scan flop's SE pin, 10,088 loads. The func constraints hold it at 0, and the resizer
 leaves a constant net alone, so the flow frees it for one repair just before the clock tree and buffers it to

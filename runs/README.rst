@@ -31,6 +31,8 @@ r16   62cce23   2       sign-off           +15.0     0.0         -0.1    0      
 r17   4002a3f   2       sign-off           +29.0     0.0         +0.03   0         0      24,240
 r17e  9f48dcf   2       ECO on r17,        +29.0     0.0         +0.03   n/a       0      24,240
                         sign-off
+r18   49b1e59   2       clock tree, trial  n/a       n/a         n/a     n/a       n/a    24,240
+                        on r17's placement
 ====  ========  ======  =================  ========  ==========  ======  ========  =====  ============
 
 From r10 on the figures are sign-off's, on extracted parasitics; before that they are the flow's own view.
