@@ -334,7 +334,7 @@ between two clock leaves (the nets that drive flop clock pins) may need hold buf
 the two leaves hang under different parent nets. So the leaves are listed in tree order, depth first from the
 root and at each net the child nearest to the last leaf first, and the list is cut into the eight chains. A
 chain then holds whole leaves, and sibling leaves follow each other. The chains stay balanced to within one
-flop. Because a leaf holds 8 to 24 flops, the last 40 or so flops of a chain are a set of whole leaves from
+flop. Because a leaf holds up to 24 flops, the last 40 or so flops of a chain are a set of whole leaves from
 just further down the list whose sizes add up exactly. Within a leaf the flops go by nearest neighbour. Each
 chain keeps its ports and the head and tail flops that placement gave it, with their leaves, and the two stages
 of a synchronizer stay together, first stage ahead. On r17's placement (run r18) 916 of the 10,239 links join

@@ -291,7 +291,7 @@ dict for {leaf units} $leaf_units {
 # links crossed the tree. Now the chains take the free leaves in tree order, one after the other in
 # the tree order of their heads, so sibling leaves follow each other. Every chain holds
 # the total divided by the chain count, and the first ones one flop more for the remainder. The
-# tree builder's leaves hold 8 to 24 flops, so a small gap left at the end of a chain rarely fits
+# tree builder's leaves hold up to 24 flops, so a small gap left at the end of a chain rarely fits
 # a leaf. The chain's last 40 flops or so are therefore picked as a set of whole leaves that sums
 # exactly, from the leaves that follow in tree order, the nearest first.
 set chain_order [lsort -command {apply {{a b} {

@@ -3,8 +3,8 @@ r18: scan chains by clock subtree, walked in tree order
 
 In r17, 1,747 of the 6,533 hold buffers sat on scan links (every endpoint an SI pin, *run r17*, section Hold
 buffers by place). The re-stitch at the clock-tree stage already ordered each chain by clock net, but two things
-were left. Each chain kept the flops that placement gave it, a vertical stripe of the die, so up to three chains
-met on one clock leaf. And the walk went from leaf to leaf by distance, so the next leaf was often under another
+were left. Each chain kept the flops that placement gave it, a vertical stripe of the die, so several chains met
+on one clock leaf. And the walk went from leaf to leaf by distance, so the next leaf was often under another
 branch of the tree.
 
 Cause
@@ -35,10 +35,10 @@ Fix
 
 ``flow/scan_restitch.tcl`` now lists the leaves in tree order, depth first from the root, and at each net it
 takes the child nearest to the last leaf first. The list is cut into the eight chains, so every leaf stays in
-one chain and siblings follow each other. The chains are balanced to within one flop. A leaf holds 8 to 24
+one chain and siblings follow each other. The chains are balanced to within one flop. A leaf holds up to 24
 flops, so the gap left at the end of a chain rarely fits the next leaf. The last 40 or so flops of a chain are
-therefore a set of whole leaves, from just further down the list, whose sizes add up exactly. The first version
-filled the gap alone and had to split two leaves, and the current one splits none. Each chain keeps its ports
+therefore a set of whole leaves, from just further down the list, whose sizes add up exactly. No leaf was split in the
+trial. Each chain keeps its ports
 and the head and tail flops that placement gave it, with their leaves, for the reasons in the specification,
 section Scan. A synchronizer's two stages stay together, first stage ahead. Flops within a leaf go by nearest
 neighbour, as before. ``flow/scan_report.tcl`` now also counts the links between leaves under different
