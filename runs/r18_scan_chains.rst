@@ -39,7 +39,7 @@ one chain and siblings follow each other. The chains are balanced to within one 
 flops, so the gap left at the end of a chain rarely fits the next leaf. The last 40 or so flops of a chain are
 therefore a set of whole leaves, from just further down the list, whose sizes add up exactly. No leaf was split
 in the trial. Each chain keeps its ports and the head and tail flops that placement gave it, with their leaves,
-for the reasons in the specification, section Scan. A synchronizer's two stages stay together, first stage
+for the reasons in *Tenon-CWF design review*, row R19. A synchronizer's two stages stay together, first stage
 ahead. Flops within a leaf go by nearest neighbour, as before. ``flow/scan_report.tcl`` now also counts the
 links between leaves under different parents.
 
