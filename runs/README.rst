@@ -37,6 +37,8 @@ r20   d54561b   2       timing sessions    n/a       n/a         n/a     n/a    
                         on r17's layout
 r21   d54561b   2       clock-tree trials  n/a       n/a         n/a     n/a       n/a    24,240
                         on r17 placement
+r22   49b1e59   2       clock tree, trial  n/a       n/a         n/a     n/a       n/a    24,240
+                        on r17's placement
 ====  ========  ======  =================  ========  ==========  ======  ========  =====  ============
 
 From r10 on the figures are sign-off's, on extracted parasitics; before that they are the flow's own view.
