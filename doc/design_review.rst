@@ -8,7 +8,8 @@ mode changes, and in the budgets, and reported each with a failing case. R1 to R
 R11 to R13 from a second review of the plan, which worked cases through it by reading alone. R14 was found
 while the interfaces between the units were fixed. All of these were settled in the specification before the
 RTL was written. R15 was found later by a simulation and fixed in the specification and the RTL. R16 to R21 were found in
-the layout runs and fixed in the flow.
+the layout runs and fixed in the flow. R22 to R26 came from a reading of the plan for release 1.1 against the
+flow scripts and the run records.
 
 Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwise.
 
@@ -215,3 +216,48 @@ Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwis
        before the flops' mean at SS (*Tenon-CWF specification*, section Clock tree).
      - trials w0 to w4 on r16's placement and run r17: hold buffers per bit fell from 4 to 7 to 3 to 5, but
        ``make own-passthrough`` still fails (162 bits leave the row's height), so the row stays open
+   * - R22
+     - Two builds of one commit differ. Run r19 rebuilt d54561b, the release 1.0 commit, with the flow files
+       of run r17: hold in shift and capture at FF came out at -7.1 ps where r17 had +0.03 ps, and the
+       design held 6,292 hold buffers where r17 had 6,533. A trial whose gain is smaller than that spread
+       shows nothing.
+     - medium
+     - Run r19 compared every stage with r17 and found the first difference in global placement, caused by
+       the register-clone hook, which removed repeaters in the order of their memory addresses. The hook now
+       removes them in the order found (run record r19).
+     - run r19 (the cause, and the step repeated from one floorplan) and run r23 (two builds of the release
+       commit compared stage by stage)
+   * - R23
+     - The clock tree's depth was never planned from the sink count. A flop's clock passed nine cells after
+       the pin, and the pin sat at the die's north-east corner, 177 um from the core's centre, so the mean
+       insertion delay at SS was 356.7 ps on r17's extracted layout and the latest flop 406.8 ps.
+     - medium
+     - The specification plans the depth from the sinks, the fanout limit and the measured stage delays
+       (section Clock tree). A planned trunk of five stages was tried and not adopted, because its tree-stage
+       timing and port spread were worse; the clk pin moves to the middle of the north edge.
+     - trials t1 to t5 of run record r21 at the clock-tree stage, and run r23
+   * - R24
+     - Hold was repaired twice to the same 15 ps margin, at the tree stage on placement parasitics and at global
+       route on the routing estimate, and only a failing layout went to the ECO. Half of r17's 6,533 hold
+       buffers were surplus at sign-off (run record r18), and a layout that passed with +0.03 ps kept it.
+     - medium
+     - Both repairs before routing stop at 8 ps, and ``make signoff`` sends every layout with hold under 5 ps in
+       any mode and corner to the ECO, which repairs to 8 ps on the extraction (section Clock tree, Hold
+       margins).
+     - run record r18 (estimate errors and surplus), run r20 (the ECO's sessions on r17's layout) and run r23
+   * - R25
+     - Scan chains keep the flops that placement gave them, so several chains share one clock leaf and a
+       chain's walk between leaves goes by distance, not by where the leaves join the tree. 1,747 of r17's hold
+       buffers sit on scan links.
+     - low
+     - The re-stitch lists the clock leaves in tree order, depth first from the root, and cuts the list into
+       eight balanced chains of whole leaves, keeping each chain's head and tail and each synchronizer's two
+       stages together (*Tenon-CWF specification*, section Scan).
+     - run r22 at the tree stage on r17's placement (links across leaves 1,355 to 916, hold buffers after the
+       tree stage 5,745 to 4,545, scan shift simulation passing), and run r23
+   * - R26
+     - The ECO repaired timing in func alone. A layout with a hold miss in shift or capture at FF kept it.
+     - medium
+     - ``flow/eco_hold.tcl`` repairs hold in capture, shift and func on the extraction, a session each and func
+       last, each reading the constraints after the extraction as sign-off does.
+     - run r20 (the three sessions on r17's layout) and run r23

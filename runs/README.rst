@@ -33,8 +33,11 @@ r17e  9f48dcf   2       ECO on r17,        +29.0     0.0         +0.03   n/a    
                         sign-off
 r18   4526929   2       hold analysis on   n/a       n/a         n/a     n/a       n/a    24,240
                         r17's layout
-r20   d54561b   2       timing sessions    n/a       n/a         n/a     n/a       n/a    24,240
-                        on r17's layout
+r19   d54561b   2       GDS (rebuild of    +32.1     0.0         -7.1    0         0      24,240
+                        1.0), sign-off
+r20   9d8aea1   2       ECO in three       +29.0     0.0         +8.31   n/a       0      24,240
+                        modes on r17,
+                        sign-off
 r21   d54561b   2       clock-tree trials  n/a       n/a         n/a     n/a       n/a    24,240
                         on r17 placement
 r22   49b1e59   2       clock tree, trial  n/a       n/a         n/a     n/a       n/a    24,240

@@ -1,5 +1,5 @@
-r20: hold margins for the ECO, and the three modes in one session
-=================================================================
+r20: hold margins for the ECO, and its sessions by mode
+======================================================
 
 Run r17 passed sign-off's hold with +0.03 ps in shift and capture at FF and +6.2 ps in func at FF. Had
 the slew miss not failed it, ``make signoff`` would have kept that layout, because the ECO stage ran only on
@@ -30,9 +30,9 @@ usable yet:
   ``est::ParasiticsCapacitance``). A path end from ``find_timing_paths`` that was read after the next search
   ended the session with a segmentation fault.
 
-``flow/eco.tcl`` therefore still repairs func alone. The three-mode repair needs a session for each mode,
-as ``flow/test_hold.tcl`` does before routing, and has not been written. Neither the timed ECO on r17's
-routed database nor sign-off on its result has run.
+The ECO therefore repairs hold in one session a mode (``flow/eco_hold.tcl``), as ``flow/test_hold.tcl`` does
+before routing: capture, shift, then func with setup. The section "The three-mode ECO on r17's layout" below
+gives its run.
 
 The ECO's session against sign-off
 ----------------------------------
@@ -100,10 +100,58 @@ folder that sign-off judged last to ``build/signoff/judged_results``, and ``make
 from there. With a stand-in for the sign-off command, the target took the ECO on r17's figures and on a
 missing report, and kept the base layout on a clear one. It has not run with the real command.
 
+The three-mode ECO on r17's layout
+----------------------------------
+
+``make eco`` of commit 9d8aea1 ran on a copy of r17's routed base layout at 8 threads, with r17's sign-off
+reports, beside the other builds of this session (load 12 to 17 on 15 cores). ``flow/eco.tcl`` resized the
+slew pin's driver as in r17e and repaired func to 8 ps, and then ``flow/eco_hold.tcl`` ran a session each for
+capture, shift and func. Each session reads the extraction without the nets that have lost their wires
+(224 one-pin nets of the design and the ECO's rerouted ones, which take the placement estimate), and then the
+mode's constraints:
+
+::
+
+   [INFO FLW-0985] eco capture before repair: hold 13.94 / 6.15 / -9.15 ps ... 6535 hold buffers, 230 nets on the placement estimate
+   [INFO FLW-0986] eco capture after repair: hold 23.89 / 17.33 / 8.27 ps ... 6545 hold buffers, 20 nets to route again
+   [INFO FLW-0985] eco shift before repair: hold 29.14 / 19.05 / 8.31 ps ... 6545 hold buffers, 249 nets on the placement estimate
+   [INFO FLW-0986] eco shift after repair: hold 29.14 / 19.05 / 8.31 ps ... 6545 hold buffers, 0 nets to route again
+   [INFO FLW-0985] eco func before repair: hold 27.56 / 19.05 / 0.07 ps ... 6545 hold buffers, 249 nets on the placement estimate
+   [INFO FLW-0986] eco func after repair: hold 27.56 / 19.05 / 8.31 ps ... 6546 hold buffers, 2 nets to route again
+
+The capture session's -9.15 ps at FF is at ``u_fill_ctrl.pack[20]``, behind the slew fix's rerouted net,
+whose placement estimate reads faster than its old wire. The ECO added 13 hold buffers in all (2 in
+``flow/eco.tcl``, 10 in capture, 1 in func) and resized one inverter, and the first route attempt routed every
+net clean.
+
+=============================  ==========
+step                           minutes
+=============================  ==========
+``flow/eco.tcl``               4.8
+capture session                3.5
+shift session                  3.7
+func session                   4.3
+detailed route, attempt 1      27.6
+final report and GDS           5.2
+whole ECO                      49.1
+=============================  ==========
+
+``signoff run signoff/tenon_cwf.toml`` on the ECO's results (its own output folder, outside the checkout, so
+the lock item did not apply) gave SIGNOFF OPEN: 27 checks passed, rtl open on its ``tool:`` row. Hold in ps at
+SS / TT / FF:
+
+=======  ========================  ========================
+mode     r17 (sign-off)            after the ECO
+=======  ========================  ========================
+func     27.56 / 19.05 / 6.22      27.56 / 19.17 / 8.31
+shift    10.68 / 4.71 / 0.03       23.89 / 17.33 / 8.31
+capture  10.68 / 4.71 / 0.03       23.89 / 17.33 / 8.31
+=======  ========================  ========================
+
+Setup at SS stayed at +29.0 ps, power at 65.29 mW and the drop at 1.13%. Cells as routed went from 59,164 to
+59,177. Every hold figure is above the trigger, so ``scripts/eco_needed.py`` keeps this layout.
+
 Not run
 -------
 
-The three-mode ECO, its timing at 8 threads, the hold buffers it adds per mode, its cell count and
-sign-off on its result. r17e's ECO took 29 minutes with its final report and GDS, for reference. The
-ECO's new margin of 8 ps has not run on a layout. The stand-in test above covers the target's branches,
-not the sign-off command.
+``make signoff`` as a whole with the new trigger; the release run (run record r23) is the first.
