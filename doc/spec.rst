@@ -462,8 +462,10 @@ Pins
 The port budgets and the pin groups are in *Tenon-CWF interface*, section Ports. North and south pins are on
 M5. The pass-through pins are on M4, spread over the west and east edges with 5 um kept free at each end, a
 whole number of M4 tracks apart (nine tracks, 0.432 um, at the first floorplan). Bit i of pt_in and pt_out is
-at the same height on its edge, and the pin-order file records every height. The north edge carries 199 pins,
-the south edge 71, and the west and east edges 288 each.
+at the same height on its edge, and the pin-order file records every height. clk is fixed at the middle of
+the north edge, so that the clock tree's root lies near the core's centre line (section Clock tree), and
+the pin placer spreads the other north pins around it. The north edge carries 199 pins, the south edge 71,
+and the west and east edges 288 each.
 
 Routing layers
 --------------
