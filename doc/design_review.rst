@@ -226,7 +226,7 @@ Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwis
        the register-clone hook, which removed repeaters in the order of their memory addresses. The hook now
        removes them in the order found (run record r19).
      - run r19 (the cause, and the step repeated from one floorplan) and run r23 (two builds of the release
-       commit compared stage by stage)
+       commit identical through the clock-tree stage; later stages built once)
    * - R23
      - The clock tree's depth was never planned from the sink count. A flop's clock passed nine cells after
        the pin, and the pin sat at the die's north-east corner, 177 um from the core's centre, so the mean
@@ -235,7 +235,8 @@ Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwis
      - The specification plans the depth from the sinks, the fanout limit and the measured stage delays
        (section Clock tree). A planned trunk of five stages was tried and not adopted, because its tree-stage
        timing and port spread were worse; the clk pin moves to the middle of the north edge.
-     - trials t1 to t5 of run record r21 at the clock-tree stage, and run r23
+     - trials t1 to t5 of run record r21 at the clock-tree stage, and run r23e: the latest flop at SS fell
+       from 406.8 to 390.8 ps, but skew rose to 93.6 ps at SS and 81.1 ps at FF, so the row stays open
    * - R24
      - Hold was repaired twice to the same 15 ps margin, at the tree stage on placement parasitics and at global
        route on the routing estimate, and only a failing layout went to the ECO. Half of r17's 6,533 hold
@@ -244,7 +245,9 @@ Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwis
      - Both repairs before routing stop at 8 ps, and ``make signoff`` sends every layout with hold under 5 ps in
        any mode and corner to the ECO, which repairs to 8 ps on the extraction (section Clock tree, Hold
        margins).
-     - run record r18 (estimate errors and surplus), run r20 (the ECO's sessions on r17's layout) and run r23
+     - run record r18 (estimate errors and surplus), run r20 (the ECO's sessions on r17's layout) and run
+       r23e: 3,471 hold buffers against 6,533, but one endpoint misses by 0.83 ps at FF behind a clock net
+       that the ECO timed on the placement estimate, so the row stays open
    * - R25
      - Scan chains keep the flops that placement gave them, so several chains share one clock leaf and a
        chain's walk between leaves goes by distance, not by where the leaves join the tree. 1,747 of r17's hold
@@ -254,10 +257,12 @@ Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwis
        eight balanced chains of whole leaves, keeping each chain's head and tail and each synchronizer's two
        stages together (*Tenon-CWF specification*, section Scan).
      - run r22 at the tree stage on r17's placement (links across leaves 1,355 to 916, hold buffers after the
-       tree stage 5,745 to 4,545, scan shift simulation passing), and run r23
+       tree stage 5,745 to 4,545, scan shift simulation passing), and run r23e (hold buffers on scan links
+       1,747 to 151, the scan shift simulation passing)
    * - R26
      - The ECO repaired timing in func alone. A layout with a hold miss in shift or capture at FF kept it.
      - medium
      - ``flow/eco_hold.tcl`` repairs hold in capture, shift and func on the extraction, a session each and func
        last, each reading the constraints after the extraction as sign-off does.
-     - run r20 (the three sessions on r17's layout) and run r23
+     - run r20 (the three sessions on r17's layout: hold +8.31 ps in every mode at FF) and run r23e (after
+       the ECO, one endpoint still misses hold, the one of row R24)

@@ -8,6 +8,75 @@ off**: one sign-off row and two of the project's own checks stay open, and each 
 figure and cause. Earlier hand-overs were preliminary hand-offs, each the views of one run, so that the chip
 team could place, route and time against a real abstract.
 
+Release 1.1 candidate, not released
+===================================
+
+Run r23 ran ``make signoff`` end to end from a clean clone of commit ff7ea37: the flow to a routed, filled GDS,
+sign-off on it, the ECO stage and sign-off on the ECO's layout (r23e), and the own checks. Release 1.1 was to be
+cut from r23e if nothing that 1.0 met was lost and the hold buffers, power and clock power each fell below the
+lower of two builds of 1.0 (r17e, and its rebuild r19 from the release commit) by more than those builds
+differ. The gains are there. One loss is not: hold at FF misses by 0.83 ps at ``u_fill_ctrl.pack[40]``, in func
+and in the test modes, where 1.0 met hold. ``signoff run signoff/tenon_cwf.toml --release`` on r23e gave
+SIGNOFF FAIL with 27 checks passed and rtl and slack failed. Release 1.0 stays the current release.
+
+Against 1.0 the commit builds the same databases from the same commit, places clk at the middle of the north
+edge, stitches the scan chains by clock subtree, repairs hold to 8 ps before routing and leaves the rest to
+the ECO, which repairs every mode and runs whenever sign-off's hold is under 5 ps (run records r18 to r22).
+
+===========================================  =====================  =====================  =====================
+figure                                       1.0 (r17e)             rebuild of 1.0 (r19)   1.1 candidate (r23e)
+===========================================  =====================  =====================  =====================
+sign-off verdict                             OPEN (rtl ``tool:``)   FAIL (hold, slew)      FAIL (hold, 1 point)
+power / clock power (mW)                     65.29 / 10.78          65.28 / 10.86          64.92 / 10.60
+hold buffers in the database                 6,533                  6,292                  3,471
+ at the tree stage / its test sessions       5,360 / 385            5,375 / 202            2,294 / 229
+ at global route and its sessions            788                    715                    803
+ in the ECO                                  0                      none run               145
+hold buffers by place: pass-through first    1,013                  895                    976
+ stage / other first stages                  785                    783                    718
+ register port / macro inputs                89 / 223               117 / 109              10 / 234
+ units / shared                              3,760 / 663            3,727 / 661            1,338 / 195
+ scan links (every endpoint an SI pin)       1,747                  1,684                  151
+cells as placed / as routed                  50,069 / 59,164        50,091 / 58,929        50,102 / 56,107
+insertion at SS (own check, ps)              310.3 to 406.8         336.2 to 408.6         297.2 to 390.8
+skew at SS / FF (own check, ps)              96.5 / 79.7            72.5 / 64.7            93.6 / 81.1
+clock slew at TT, port skew SS / FF (ps)     32.8, 43.2 / 39.9      46.7, 36.2 / 34.9      35.8, 33.3 / 32.2
+setup, func, SS / TT / FF (ps)               +29.0 / +161.9 /       +32.1 / +169.2 /       +19.3 / +165.5 /
+                                             +231.4                 +243.9                 +243.4
+setup, shift and capture, SS (ps)            +3,503.6               +3,478.8               +3,482.1
+hold, func, SS / TT / FF (ps)                +27.6 / +19.2 / +6.2   +35.7 / +19.2 / +4.4   +24.7 / +14.6 / -0.8
+hold, shift and capture (ps)                 +10.7 / +4.7 / +0.03   +6.2 / -0.6 / -7.1     +11.4 / +13.0 / -0.8
+static IR drop, VDD / VSS                    1.13% / 1.02%          1.16% / 0.96%          0.84% / 1.08%
+router / DRC markers                         0 / 0                  0 / 0                  0 / 0
+===========================================  =====================  =====================  =====================
+
+The two builds of 1.0 differ by 0.01 mW of power, 0.08 mW of clock power and 241 hold buffers. Against the lower
+of them r23e has 0.36 mW less power, 0.18 mW less clock power and 2,821 fewer hold buffers, each more than that
+spread. The hold buffers stay above the 3,000 aimed at, and the specification's 2,000.
+
+The project's own checks on r23e pass for scan (all eight chains), reset on the netlist and on the RTL, the
+SLVT share (8.61%), pins, the floorplan and the rtl check on the synthesized netlist. The own clock check
+fails, as it did in 1.0, but now on skew at both corners and on two bank macros that clock late at FF, while
+insertion delay passes. Against the best of 1.0 and its rebuild the skew is worse (93.6 ps at SS against
+72.5, 81.1 ps at FF against 64.7), so the clock figures are a loss as well. The pass-through check fails as
+in 1.0 (159 bits against 162). ``make handoff`` on r23e passed the cross-check at all 846 ports.
+
+Open in the candidate:
+
+=========================  ===============================================================================
+item                       figure and cause
+=========================  ===============================================================================
+slack (sign-off)           hold -0.83 ps at FF at ``u_fill_ctrl.pack[40]``, in func and in the test modes.
+                           The ECO moved the leaf beside this flop's leaf, so the clock net feeding both
+                           lost its wire, and the ECO's sessions timed it on the placement estimate, which
+                           is faster than the route (run record r23).
+rtl (sign-off, ``tool:``)  98 differences at cycle 0 in the random runs (1.0: 97), all in registers that
+                           read register clones.
+own clock check           skew 93.6 ps at SS and 81.1 ps at FF against 80 ps; bank pair 3's macros 12.7 and
+                           13.9 ps after the flops' mean at FF. Insertion passes (390.8 ps at SS).
+own pass-through check     159 of 288 bits leave the bank row's height on the input stage.
+=========================  ===============================================================================
+
 Release 1.0
 ===========
 
