@@ -43,9 +43,9 @@ east     M4     288    pt_out_data[255:0], pt_out_side[31:0]
 =======  =====  =====  =============================================================================
 
 The pin placer spreads the north and south groups near the logic that they serve, so their positions come
-from the LEF and change from run to run. clk is the exception among them: from release 1.1 it is fixed at the
-middle of the north edge (x = 94.716 um), where release 1.0 had it at the north-east corner, so the chip's
-clock tree should end there. The pass-through pins do not move. Their heights are fixed in the
+from the LEF and change from run to run. clk is the exception among them: the flow fixes it at the middle of the
+north edge (x = 94.716 um) from run r23 on, where release 1.0's views have it at the north-east corner, so a
+later release moves the point where the chip's clock tree must end. The pass-through pins do not move. Their heights are fixed in the
 committed pin-order file (``flow/tenon_cwf.pin_order``, copied into the hand-off), which the flow reads to
 place them and which our checks compare with the layout and the views. Bit i of pt_in and bit i of pt_out
 are at one height, from pt_in_data[0] at 5.676 um to pt_in_side[31] at 129.660 um, 0.432 um (nine M4

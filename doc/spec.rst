@@ -773,7 +773,8 @@ trial c1 gives 343.4 to 400.7 ps at SS (skew 57.4 ps), the macros 18 to 64 ps ea
 within 26.7 ps of their mean. Run r16, the first whole run with this tree, misses on the extracted layout: 301.5 to
 406.5 ps at SS (skew 105.0 ps) and 91.4 ps of skew at FF, with the macros 10 to 67 ps early (run record r16). Run r17 reads 310.3 to
 406.8 ps at SS (skew 96.5 ps) and 79.7 ps of skew at FF, with the macros 23.8 to 52.5 ps early (run record
-r17).
+r17). Run r23e, with clk at the middle of the north edge, reads 297.2 to 390.8 ps at SS (skew 93.6 ps) and
+81.1 ps of skew at FF, with bank pair 3's macros 12.7 and 13.9 ps after the flops' mean at FF (run record r23).
 
 Vt mix
 ======

@@ -86,8 +86,10 @@ added 5 in capture, 4 in shift and none in func:
 
 The func session's -15.81 ps went to +8.01 ps with no cell changed: the readings before a repair take the
 ECO's rerouted nets on a placement estimate made before the constraints name the clocks, and the resizer's
-own estimate of those nets then read no miss. The first route attempt routed all nets clean. The ECO took 43 minutes
-to its routed layout and 5 more to its final report and GDS.
+own estimate of those nets then read no miss. The first route attempt routed all nets clean. The ECO took 35 minutes
+to its routed layout (``flow/eco.tcl`` 5, the three sessions 9, the route 20) and 5 more to its final report and
+GDS. Sign-off on its layout took 15 minutes and the own checks 26, so the whole ``make signoff`` took 3 h 35 min
+and ended with status 2, as it must while a check fails.
 
 Sign-off on the ECO's layout
 ----------------------------
@@ -136,8 +138,8 @@ Own checks, hand-off and the release verdict
 --------------------------------------------
 
 ``make signoff`` then ran the own checks on the ECO's layout. Scan (SCAN PASS, 8 chains, 2,578 shift cycles),
-reset on the netlist and on the RTL, the SLVT share (8.61%), pins and the floorplan passed. The clock check
-failed in every mode:
+reset on the netlist and on the RTL, the SLVT share (8.61%), pins, the floorplan and the rtl check on the
+synthesized netlist passed. The clock check failed in every mode:
 
 ::
 
