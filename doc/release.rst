@@ -72,7 +72,7 @@ slack (sign-off)           hold -0.83 ps at FF at ``u_fill_ctrl.pack[40]``, in f
                            is faster than the route (run record r23).
 rtl (sign-off, ``tool:``)  98 differences at cycle 0 in the random runs (1.0: 97), all in registers that
                            read register clones.
-own clock check           skew 93.6 ps at SS and 81.1 ps at FF against 80 ps; bank pair 3's macros 12.7 and
+own clock check            skew 93.6 ps at SS and 81.1 ps at FF against 80 ps; bank pair 3's macros 12.7 and
                            13.9 ps after the flops' mean at FF. Insertion passes (390.8 ps at SS).
 own pass-through check     159 of 288 bits leave the bank row's height on the input stage.
 =========================  ===============================================================================

@@ -40,8 +40,9 @@ r20   9d8aea1   2       ECO in three       +29.0     0.0         +8.31   n/a    
                         sign-off
 r21   d54561b   2       clock-tree trials  n/a       n/a         n/a     n/a       n/a    24,240
                         on r17 placement
-r22   49b1e59   2       clock tree, trial  n/a       n/a         n/a     n/a       n/a    24,240
-                        on r17's placement
+r22   49b1e59   2       scan chains at     n/a       n/a         n/a     n/a       n/a    24,240
+                        the tree stage on
+                        r17 placement
 r23   ff7ea37   2       sign-off           +18.9     0.0         -4.3    0         0      24,240
 r23e  ff7ea37   2       ECO on r23 in      +19.3     0.0         -0.8    n/a       0      24,240
                         make signoff,

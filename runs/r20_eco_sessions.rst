@@ -1,5 +1,5 @@
 r20: hold margins for the ECO, and its sessions by mode
-======================================================
+=======================================================
 
 Run r17 passed sign-off's hold with +0.03 ps in shift and capture at FF and +6.2 ps in func at FF. Had
 the slew miss not failed it, ``make signoff`` would have kept that layout, because the ECO stage ran only on

@@ -1,5 +1,5 @@
 r22: scan chains by clock subtree, walked in tree order
-======================================================
+=======================================================
 
 In r17, 1,747 of the 6,533 hold buffers sat on scan links (every endpoint an SI pin, *run r17*, section Hold
 buffers by place). The re-stitch at the clock-tree stage already ordered each chain by clock net, but two things
