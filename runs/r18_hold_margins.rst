@@ -10,6 +10,8 @@ results and sign-off folders: 18 STA sessions on one thread each, then 9 more wi
 out, 15 minutes at four sessions at a time, with the same files on a second run. Every figure below is from
 r18 unless it names another run.
 
+Tools: OpenROAD 26Q2 (OpenSTA 3.1.0); the sign-off figures compared are r17's, from signoff 1.6d.
+
 The sessions
 ------------
 

@@ -9,6 +9,8 @@ figures behind both margins on r17's base layout (``6_final.odb`` and ``6_final.
 time the three modes in one session. Every session ran at one or two threads on a copy of r17's results,
 with the flow's environment (``make orfs-run``).
 
+Tools: Yosys 0.69+post, OpenROAD 26Q2 (OpenSTA 3.1.0), signoff 1.6d.
+
 Three modes in one session
 --------------------------
 

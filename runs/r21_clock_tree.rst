@@ -8,6 +8,8 @@ never been planned from the sink count. We planned it (specification, section Cl
 and depth) and tried the tree at the clock-tree stage alone on r17's placed database (``3_place.odb``),
 from commit d54561b with each trial's changes on top.
 
+Tools: Yosys 0.69+post, OpenROAD 26Q2 (OpenSTA 3.1.0), signoff 1.6d (not run on the trials).
+
 Cause
 -----
 

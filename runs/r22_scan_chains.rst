@@ -7,6 +7,8 @@ were left. Each chain kept the flops that placement gave it, a vertical stripe o
 on one clock leaf. And the walk went from leaf to leaf by distance, so the next leaf was often under another
 branch of the tree.
 
+Tools: Yosys 0.69+post, OpenROAD 26Q2 (OpenSTA 3.1.0), signoff 1.6d (not run on the trial).
+
 Cause
 -----
 
