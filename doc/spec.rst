@@ -735,7 +735,9 @@ port inputs in capture (run record r20). Each session reads the constraints afte
 the port budgets' reference register is picked when they are read, and sign-off picks it on the
 extraction. Sign-off times shift with clock-gate models whose clock arc stays on when scan_en is held at 1,
 and its shift figures equal capture's. With the kit's models the shift session sees only the scan paths,
-so the capture session is the one that covers the flops behind clock gates in shift.
+so the capture session is the one that covers the flops behind clock gates in shift. A clock net that loses its wire because
+the ECO moved a leaf buffer is timed on the placement estimate as well, which reads it faster than it routes,
+and in run r23e that left one flop on the moved leaf's twin 0.83 ps short of hold at FF (run record r23).
 
 The resizer's log counts fewer hold buffers than it places, because its count restarts whenever it takes
 buffers back. We count them in the database (instances named ``hold`` and a number): r16 has 7,486, where
