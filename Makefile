@@ -29,7 +29,7 @@ cases:
 cases-check:
 	rm -rf build/cases && mkdir -p build/cases
 	python3 model/gen_cases.py --out build/cases
-	diff -r -x README.rst -x floorplan_bad -x handoff_bad -x passthrough_detour -x eco_needed tests/cases build/cases
+	diff -r -x README.rst -x floorplan_bad -x handoff_bad -x passthrough_detour -x eco_needed -x clock_slew_tiny tests/cases build/cases
 
 # unit benches
 unit:

@@ -23,6 +23,11 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 set_max_fanout 24 [current_design]
 
+# One clock transition for every pin of the clock network at every corner. Clock edges are
+# slowest at SS, so the tree is built to it there.
+set clock_transition 60
+set_max_transition -clock_path $clock_transition [all_clocks]
+
 # on-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -2,33 +2,12 @@
 # register tree, constraints with the tree built, then setup and hold repair and legalization
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
-# The flop that launches a macro input, through buffers and inverters
-proc launching_flop {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
-    set inst [driver_of $net]
-    if {$inst eq ""} {
-      return ""
-    }
-    if {[[$inst getMaster] isSequential]} {
-      return $inst
-    }
-    set net "NULL"
-    foreach input [$inst getITerms] {
-      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-        set net [$input getNet]
-        break
-      }
     }
   }
   return ""
@@ -93,6 +72,133 @@ proc is_dummy {inst} {
   return [expr {$output ne "NULL" && [$output getNet] eq "NULL"}]
 }
 
+# Clock edges within the clock transition of the constraints
+# The limit holds at every pin of the clock network. The tree builder places its buffers at the branch points of
+# an H-tree, and in r23 some drove 80 to 140 um of wire to sinks clustered far from them, which gave up to 215 ps
+# at SS at the far end. Such an edge is mostly wire delay, which does not scale with the corner as cell delay
+# does, so it also moved the flops behind it between SS and FF. A buffer more than 10 um from its sinks' centre
+# moves there, so that the wire sits on the net above, which carries one load. A buffer already there gets a
+# twin on the same input for half of its sinks, split along the longer side. A net driven by the clk port or
+# by the clock mux gets a BUFx24 beside its driver. Slews are read at the slowest corner.
+proc pin_location {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [$inst getLocation]
+}
+
+proc slow_clock_nets {limit} {
+  set nets [dict create]
+  foreach pin [get_pins -hierarchical *] {
+    if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $limit} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+set ::slew_buffers 0
+proc repair_clock_slews {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+  set moved 0
+  set twins 0
+  set inserted 0
+  for {set round 0} {$round < 4} {incr round} {
+    set nets [slow_clock_nets $limit]
+    if {![llength $nets]} {
+      break
+    }
+    foreach net $nets {
+      set sinks {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend sinks [list $iterm {*}[pin_location $iterm]]
+        }
+      }
+      set cx [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks]}]
+      set driver [driver_of $net]
+      if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
+        if {$driver ne "" && [string match "ICG*" [[$driver getMaster] getName]]} {
+          continue
+        }
+        if {$driver eq ""} {
+          set box [[lindex [$net getBTerms] 0] getBBox]
+          set core [$block getCoreArea]
+          set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+          set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+        } else {
+          lassign [$driver getLocation] x y
+        }
+        set name "[$net getName]_slew[incr ::slew_buffers]"
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set buffer_net [odb::dbNet_create $block ${name}_clk]
+        $buffer_net setSigType CLOCK
+        foreach sink $sinks {
+          set iterm [lindex $sink 0]
+          $iterm disconnect
+          $iterm connect $buffer_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffer_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr inserted
+        continue
+      }
+      lassign [$driver getLocation] x y
+      if {abs($cx - $x) + abs($cy - $y) > 10 * $dbu} {
+        $driver setLocation $cx $cy
+        incr moved
+        continue
+      }
+      if {[llength $sinks] < 2} {
+        continue
+      }
+      set xs [lmap sink $sinks {lindex $sink 1}]
+      set ys [lmap sink $sinks {lindex $sink 2}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set sorted [lsort -integer -index $axis $sinks]
+      set half [expr {[llength $sorted] / 2}]
+      set twin [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_slew[incr ::slew_buffers]"]
+      set twin_net [odb::dbNet_create $block "[$twin getName]_clk"]
+      $twin_net setSigType CLOCK
+      [$twin findITerm A] connect [[$driver findITerm A] getNet]
+      [$twin findITerm Y] connect $twin_net
+      foreach sink [lrange $sorted 0 [expr {$half - 1}]] {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $twin_net
+      }
+      foreach {part inst} [list [lrange $sorted 0 [expr {$half - 1}]] $twin [lrange $sorted $half end] $driver] {
+        set px [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}]
+        set py [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / [llength $part]}]
+        $inst setLocation $px $py
+      }
+      $twin setOrient [$driver getOrient]
+      $twin setPlacementStatus PLACED
+      incr twins
+    }
+    global_connect
+    estimate_parasitics -placement
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  set left [slow_clock_nets $limit]
+  utl::info FLW 991 "clock transition $limit ps: $moved buffers moved to their sinks, $twins twins, $inserted buffers added; [llength $left] clock nets still over it"
+  foreach net $left {
+    utl::warn FLW 992 "clock net [$net getName] still over the clock transition of $limit ps"
+  }
+}
+
 # Leaf buffers at their flops. The tree builder places the leaves of a gated net's H-tree on the
 # tree's grid, and in r15 some ended 80 um from their flops, whose clock slew then broke the limit.
 set relocated 0
@@ -133,6 +239,10 @@ foreach inst [$block getInsts] {
 detailed_placement
 estimate_parasitics -placement
 utl::info FLW 965 "$relocated leaf buffers moved to their flops' centroid"
+if {![info exists ::clock_transition]} {
+  utl::error FLW 993 "the constraints set no clock transition (clock_transition)"
+}
+repair_clock_slews $::clock_transition
 
 # Gated branches. The tree builder gives the clock gates a tree of their own and balances it against
 # the register tree only coarsely: in r10 the flops behind the configuration sets' gates were clocked
@@ -453,74 +563,96 @@ utl::info FLW 969 [format "pass-through input stage: %d leaves (%d flops moved o
   [dict size $west_leaves] $mixed [$branch getName] [[lindex $kept 1] getName] $west_delays \
   [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] $target [join $tried ", "]]
 
-# Each macro takes its clock one level above its input registers: at their clock gate's input, or,
-# for ungated input registers, on the net that feeds their leaf buffer. The macro then clocks a
-# little before its input registers, which holds much of its 50 ps hold window without delay
-# buffers, and its read data starts early into the next stage. The leaf nets keep only flops, which
-# keeps the row copies' clock pins off a loaded leaf (96.9 ps of slew at TT in r10).
-foreach entry $::macro_clock_pins {
-  lassign $entry inst_name pin_name net_name
-  set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm $pin_name]
-  set control [expr {$pin_name eq "clk" ? "we_in" : ($pin_name eq "wclk" ? "wen_in" : "ren_in")}]
-  set flop [launching_flop [$inst findITerm $control]]
-  if {$flop eq ""} {
-    utl::error FLW 931 "no register launches $inst_name/$control"
+# Macros clocked early by one tree stage
+# Each bank pair's two banks, and each row copy's two clock pins, take their clock from a BUFx24 of their own,
+# the leaves' cell, beside their pins. Its input hangs on the nearest ungated tree net two levels above the
+# leaves, so a macro skips the leaf stage of the flops' path and its offset is a cell delay, which scales
+# with the corner as the flops' arrival does. Until r23 the macros followed their input registers' clock
+# gate: bank pair 3's buffers hung on a 142 um net whose 215 ps edge at SS was mostly wire delay, which does
+# not scale, and they clocked 15 ps before the flops' mean at SS but 13 ps after it at FF.
+proc buffer_height {inst} {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
   }
-  set gate [gate_of [$flop findITerm CLK]]
-  if {$gate ne ""} {
-    set clock_net [[$gate findITerm CLK] getNet]
-  } else {
-    set leaf [driver_of [[$flop findITerm CLK] getNet]]
-    if {$leaf eq "" || [$leaf findITerm A] eq "NULL"} {
-      utl::error FLW 939 "no leaf buffer drives [$flop getName]"
+  set height 1
+  foreach iterm [[$output getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match "BUF*" [[$load getMaster] getName]] && ![is_dummy $load]} {
+      set height [expr {max($height, 1 + [buffer_height $load])}]
     }
-    set clock_net [[$leaf findITerm A] getNet]
   }
-  # A macro clock pin loads its net with 25 fF, as much as 50 flops. On a shared net it broke the
-  # clock slew limit at TT (r10: 96.9 ps, r14: up to 142 ps), so each macro gets a buffer of its own
-  # beside its pins.
-  set buffer_name "[$inst getName]_clkbuf"
-  set buffer [$block findInst $buffer_name]
-  if {$buffer eq "NULL"} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $buffer_name]
-    set buffer_net [odb::dbNet_create $block "${buffer_name}_clk"]
-    $buffer_net setSigType CLOCK
-    [$buffer findITerm A] connect $clock_net
-    [$buffer findITerm Y] connect $buffer_net
-    set box [$iterm getBBox]
-    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-    $buffer setPlacementStatus PLACED
-  }
-  $iterm connect [[$buffer findITerm Y] getNet]
-  utl::info FLW 932 "$inst_name/$pin_name on [$clock_net getName] through [$buffer getName], with [$flop getName]"
+  return $height
 }
 
-# A macro that clocks after the flops' mean arrival takes its clock one level higher.
+set hang_nets {}
+foreach inst [$block getInsts] {
+  if {[regexp {^clkbuf_.*clk_regs$} [$inst getName]] && [on_ungated_tree $inst] && [buffer_height $inst] == 3} {
+    lappend hang_nets [[$inst findITerm Y] getNet]
+  }
+}
+if {![llength $hang_nets]} {
+  utl::error FLW 931 "no ungated clock tree net two levels above the leaves"
+}
+
+set macro_groups [dict create]
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name
+  dict lappend macro_groups [lindex [split $inst_name .] 0] [[$block findInst $inst_name] findITerm $pin_name]
+}
+set macro_buffers {}
+dict for {group iterms} $macro_groups {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set best ""
+  foreach net $hang_nets {
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] pin_x pin_y
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $net]
+      }
+    }
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] ${group}.macro_clkbuf]
+  set buffer_net [odb::dbNet_create $block ${group}.macro_clk]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect [lindex $best 1]
+  [$buffer findITerm Y] connect $buffer_net
+  foreach iterm $iterms {
+    $iterm connect $buffer_net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend macro_buffers $buffer
+  utl::info FLW 932 [format "%s: %d macro clock pins on %s through %s, %.0f um from the net" $group [llength $iterms] \
+    [[lindex $best 1] getName] [$buffer getName] [expr {[lindex $best 0] / double($dbu)}]]
+}
+global_connect
+
+# A macro that clocks less than 10 ps before the flops' mean at SS takes its clock one level higher. The
+# 10 ps cover what the corners move a stage whose edge is near the clock transition (up to 9 ps in r23's tree).
 estimate_parasitics -placement
 for {set round 0} {$round < 3} {incr round} {
-  lassign [branch_arrivals] ungated gated
-  set flop_arrivals $ungated
-  dict for {gate_name arrivals} $gated {
-    lappend flop_arrivals {*}$arrivals
-  }
-  set target [mean $flop_arrivals]
+  set target [expr {[flop_mean] - 10.0}]
   set moved 0
-  set moved_buffers {}
-  foreach entry $::macro_clock_pins {
-    lassign $entry inst_name pin_name
-    set pin [get_pins $inst_name/$pin_name]
-    if {[arrival $pin] <= $target} {
-      continue
+  foreach buffer $macro_buffers {
+    set late 0
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]] > $target} {
+        set late 1
+      }
     }
-    set buffer [$block findInst "${inst_name}_clkbuf"]
-    if {[lsearch -exact $moved_buffers [$buffer getName]] >= 0} {
-      continue
-    }
-    lappend moved_buffers [$buffer getName]
     set input [$buffer findITerm A]
     set driver [driver_of [$input getNet]]
-    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+    if {!$late || $driver eq "" || [$driver findITerm A] eq "NULL"} {
       continue
     }
     set parent [[$driver findITerm A] getNet]
@@ -531,7 +663,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {$moved == 0} {
     break
   }
-  utl::info FLW 968 "$moved macro clock buffers moved one level up, being later than the flops' mean"
+  utl::info FLW 968 "$moved macro clock buffers moved one level up, being less than 10 ps before the flops' mean"
   estimate_parasitics -placement
 }
 
@@ -660,6 +792,9 @@ set tap_net [[$tap findITerm Y] getNet]
 utl::info FLW 936 [format "clock mux test input on %s, %.0f um away, %.1f ps from the target arrival of %.1f ps" \
   [$tap_net getName] $distance $error $target]
 estimate_parasitics -placement
+
+# Clock edges again, with the macros, the pass-through stage and the clock mux hung and the gates balanced
+repair_clock_slews $::clock_transition
 
 # The hold repair may take more buffers than the resizer allows by default (20% of the instances),
 # since every macro input and every scan link between clock branches needs some.

@@ -1,7 +1,7 @@
 # Clock tree after clock tree synthesis, for one mode and one corner: insertion delay, skew and clock-path slew.
-# Environment: CHECK_DB, CHECK_MODE, CHECK_CORNER (slow or fast, Liberty from SLOW_LIB_FILES or FAST_LIB_FILES),
+# Environment: CHECK_DB, CHECK_MODE, CHECK_CORNER (slow, typical or fast, Liberty from SLOW_LIB_FILES and so on),
 # CHECK_SPEF (none: placement estimate), CHECK_SDC (default constraints/MODE.sdc), CLOCK_SKEW_LIMIT_PS,
-# CLOCK_INSERTION_LIMIT_PS and MACRO_OFFSET_LIMIT_PS.
+# CLOCK_INSERTION_LIMIT_PS and MACRO_OFFSET_LIMIT_PS, or CHECK_SLEW_ONLY=1 for the clock-path slew alone.
 
 set problems 0
 proc problem {message} {
@@ -15,7 +15,12 @@ proc finish {} {
   exit [expr {$::problems ? 1 : 0}]
 }
 
-foreach name {CHECK_DB CHECK_MODE CHECK_CORNER CLOCK_SKEW_LIMIT_PS CLOCK_INSERTION_LIMIT_PS MACRO_OFFSET_LIMIT_PS} {
+set slew_only [expr {[info exists ::env(CHECK_SLEW_ONLY)] && $::env(CHECK_SLEW_ONLY) eq "1"}]
+set required {CHECK_DB CHECK_MODE CHECK_CORNER}
+if {!$slew_only} {
+  lappend required CLOCK_SKEW_LIMIT_PS CLOCK_INSERTION_LIMIT_PS MACRO_OFFSET_LIMIT_PS
+}
+foreach name $required {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     problem "$name is not set"
   }
@@ -78,6 +83,8 @@ if {$spef ne ""} {
   set parasitics "extracted ([file tail $spef])"
 } else {
   source [expr {[info exists ::env(LAYER_PARASITICS_FILE)] ? $::env(LAYER_PARASITICS_FILE) : "$::env(PLATFORM_DIR)/setRC.tcl"}]
+  # clock wire on M5, as the flow estimates it from the tree stage on
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
@@ -159,7 +166,7 @@ if {[llength $stopped]} {
 # Insertion delay over every sink, skew over the flops, and the macros' early clock as an offset of its
 # own: each macro clock pin must arrive no later than the flops' mean and at most MACRO_OFFSET_LIMIT_PS
 # before it.
-foreach clock [all_clocks] {
+foreach clock [expr {$slew_only ? {} : [all_clocks]}] {
   set name [get_property $clock full_name]
   if {![dict exists $sinks $name]} {
     problem "clock $name reaches no register"
@@ -212,7 +219,11 @@ foreach clock [all_clocks] {
 
 # slew at every clock network pin against the tightest clock-path limit of its clocks
 if {[llength $clock_limits] == 0} {
-  puts "check_clocks: $sdc sets no clock-path max transition, so no clock slew is judged"
+  if {$slew_only} {
+    problem "$sdc sets no clock-path max transition, and only clock slew was asked for"
+  } else {
+    puts "check_clocks: $sdc sets no clock-path max transition, so no clock slew is judged"
+  }
   finish
 }
 set limits [dict create]

@@ -15,7 +15,7 @@ CLOCK_SKEW_LIMIT_PS ?= 80
 MACRO_OFFSET_LIMIT_PS ?= 120
 
 .PHONY: own-checks own-scan own-reset own-vt own-pins own-clocks own-floorplan
-.PHONY: own-faults own-scan-broken own-reset-enable-x own-vt-low own-pins-swapped
+.PHONY: own-faults own-scan-broken own-reset-enable-x own-vt-low own-pins-swapped own-clocks-slew-tiny
 
 own-checks: own-scan own-reset own-reset-rtl own-vt own-pins own-clocks own-floorplan own-passthrough own-rtl-synth
 
@@ -46,14 +46,15 @@ own-floorplan:
 
 # One session for each mode and corner. The flow's own environment gives the Liberty files of each
 # corner, and the log is read because the flow's run target does not return the script's status.
+# The bounds hold at SS and FF, and the clock-path slew at every corner, so TT judges slew alone.
 own-clocks:
 	status=0; \
 	for mode in func shift capture; do \
-		for corner in slow fast; do \
+		for corner in slow typical fast; do \
 			stem=own_clocks_$${mode}_$${corner}; \
 			rm -f $(OWN_WORK)/clocks/$$stem.log; \
 			CHECK_DB=$(abspath $(OWN_ODB)) CHECK_SPEF=$(if $(OWN_SPEF),$(abspath $(OWN_SPEF))) \
-			CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+			CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SLEW_ONLY=$$([ $$corner = typical ] && echo 1) \
 			CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_LIMIT_PS) CLOCK_SKEW_LIMIT_PS=$(CLOCK_SKEW_LIMIT_PS) \
 			MACRO_OFFSET_LIMIT_PS=$(MACRO_OFFSET_LIMIT_PS) \
 			$(ORFS) NUM_CORES=4 LOG_DIR=$(abspath $(OWN_WORK))/clocks run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_clocks.tcl \
@@ -66,7 +67,7 @@ own-clocks:
 
 # Each of these plants one fault and must fail; own-faults passes only when all of them do.
 own-faults: own-scan-broken own-reset-enable-x own-reset-rtl-enable-x own-passthrough-detour own-passthrough-placed-detour \
-	own-vt-low own-pins-swapped
+	own-vt-low own-pins-swapped own-clocks-slew-tiny
 
 own-scan-broken:
 	! scripts/scan_shift.sh --odb $(OWN_ODB) --break-chain 3 --work $(OWN_WORK)/scan_broken
@@ -87,6 +88,22 @@ own-reset-rtl-enable-x:
 	cat $(OWN_WORK)/reset_rtl_enable_x.out
 	gate=$$(sed -n 's/^reset_4state: enable of \(.*\) held at X.*/\1/p' $(OWN_WORK)/reset_rtl_enable_x.out); \
 	grep -qF "gated clock of $$gate is unknown" $(OWN_WORK)/reset_rtl_enable_x.out
+
+# The func constraints with a clock transition of 5 ps, which no clock pin meets: the slew must be
+# judged and reported over the limit.
+CLOCK_SLEW_CASE = tests/cases/clock_slew_tiny
+own-clocks-slew-tiny:
+	mkdir -p $(OWN_WORK)/clocks
+	rm -f $(OWN_WORK)/clocks/own_clocks_slew_tiny.log
+	CHECK_DB=$(abspath $(OWN_ODB)) CHECK_SPEF=$(if $(OWN_SPEF),$(abspath $(OWN_SPEF))) CHECK_MODE=func CHECK_CORNER=typical \
+		CHECK_SLEW_ONLY=1 CHECK_SDC=$(CLOCK_SLEW_CASE)/tiny_limit.sdc \
+		$(ORFS) NUM_CORES=4 LOG_DIR=$(abspath $(OWN_WORK))/clocks run RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_clocks.tcl \
+		RUN_LOG_NAME_STEM=own_clocks_slew_tiny > /dev/null 2>&1 || true
+	grep '^check_clocks:' $(OWN_WORK)/clocks/own_clocks_slew_tiny.log
+	! grep -q '^check_clocks: PASS' $(OWN_WORK)/clocks/own_clocks_slew_tiny.log
+	while read -r line; do \
+		grep -qF -- "$$line" $(OWN_WORK)/clocks/own_clocks_slew_tiny.log || { echo "not reported: $$line"; exit 1; }; \
+	done < $(CLOCK_SLEW_CASE)/expected.txt
 
 own-vt-low:
 	! CHECK_DB=$(OWN_ODB) SLVT_LIMIT_PCT=5 $(OWN_OPENROAD) scripts/check_vt.tcl
