@@ -111,7 +111,7 @@ proc repair_clock_slews {limit} {
   set moved 0
   set twins 0
   set inserted 0
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < 6} {incr round} {
     set nets [slow_clock_nets $limit]
     if {![llength $nets]} {
       break
@@ -401,6 +401,9 @@ proc leaf_arrival {leaf} {
   return [mean $arrivals]
 }
 
+# Clock edges again after the gates were raised, before anything is tapped by its arrival
+repair_clock_slews $::clock_transition
+
 # A leaf shared with other flops gives the stage's flops to a twin of its own on the same input.
 set west_leaves [dict create]
 set shared [dict create]
@@ -546,17 +549,21 @@ set input [$branch findITerm A]
 $input disconnect
 $input connect [lindex $kept 1]
 estimate_parasitics -placement
-set west_delays 0
-for {set round 0} {$round < 3} {incr round} {
-  set error [expr {[west_arrival [dict values $west_leaves]] - [flop_mean] - $west_target_offset}]
-  if {$error >= -8.0} {
-    break
+proc delay_west_stage {branch leaves offset} {
+  set added 0
+  for {set round 0} {$round < 3} {incr round} {
+    set error [expr {[west_arrival $leaves] - [flop_mean] - $offset}]
+    if {$error >= -8.0} {
+      break
+    }
+    delay_gate $branch 1 A
+    incr added
+    global_connect
+    estimate_parasitics -placement
   }
-  delay_gate $branch 1 A
-  incr west_delays
-  global_connect
-  estimate_parasitics -placement
+  return $added
 }
+set west_delays [delay_west_stage $branch [dict values $west_leaves] $west_target_offset]
 set target [flop_mean]
 set offsets [lmap leaf [dict values $west_leaves] {expr {[leaf_arrival $leaf] - $target}}]
 utl::info FLW 969 [format "pass-through input stage: %d leaves (%d flops moved off shared leaves) on %s from %s with %d delay buffers; %.1f to %.1f ps from the flops' mean of %.1f ps (taps tried: %s)" \
@@ -793,8 +800,12 @@ utl::info FLW 936 [format "clock mux test input on %s, %.0f um away, %.1f ps fro
   [$tap_net getName] $distance $error $target]
 estimate_parasitics -placement
 
-# Clock edges again, with the macros, the pass-through stage and the clock mux hung and the gates balanced
+# Clock edges once more, with the macros, the pass-through stage and the clock mux hung. A repair only
+# speeds a branch up, so the pass-through stage's delay buffers are counted again.
 repair_clock_slews $::clock_transition
+set more [delay_west_stage $branch [dict values $west_leaves] $west_target_offset]
+utl::info FLW 994 [format "pass-through input stage: %d more delay buffers after the last clock edge repair, %.1f ps from the flops' mean" \
+  $more [expr {[west_arrival [dict values $west_leaves]] - [flop_mean]}]]
 
 # The hold repair may take more buffers than the resizer allows by default (20% of the instances),
 # since every macro input and every scan link between clock branches needs some.
