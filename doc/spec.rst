@@ -606,7 +606,7 @@ sink                                        count   where the plan hangs it
 ungated flops                               4,407   ungated leaves
 clock gates and their clones                152     branch nets
 flops behind the clock gates                5,770   leaves of their own gate
-macro clock pins (8 banks, 2 row copies)    12      a BUFx12f per macro, after the build
+macro clock pins (8 banks, 2 row copies)    12      a BUFx24 per bank pair or row copy, after the build
 clock mux test input                        1       an ungated trunk net, after the build
 ==========================================  ======  =====================================================
 
@@ -660,10 +660,10 @@ takes 78 ps of that. With clk at the middle of the north edge the root is reache
 302 ps (trial t3).
 
 Spare loads. After the build, ``flow/cts_post.tcl`` hangs more pins on the trunk: the pass-through west
-stage's BUFx24 (or the first of its delay buffers), the macros' BUFx12f buffers, any raised clock gate and
+stage's BUFx24 (or the first of its delay buffers), the macros' buffers, any raised clock gate and
 the clock mux's test input. The plan keeps four spare pins on every trunk net for them, and the root, with 9
-branches, keeps 15. A raised gate goes to the root net, a macro to the branch net above its gated input
-registers or the tap net above ungated ones, and the pass-through stage and the clock mux to the ungated
+branches, keeps 15. A raised gate goes to the root net, a macro to the ungated net two levels above the
+leaves that is nearest to it, and the pass-through stage and the clock mux to the ungated
 trunk net whose arrival suits them (the root net in trial t2). After the post-tree script in trial t2 the
 root carries 11 loads, the busiest branch 22, the busiest tap 20 and every leaf at most 24.
 
@@ -685,12 +685,18 @@ marker in r10 that the router and the checks read differently), and the tree use
 
 We disconnect the macro clock pins before the tree is built, because the tree builder would otherwise put the
 macros on a tree of their own and clock them well apart from the flops that talk to them. Once the tree is
-built, each macro takes its clock one level above its input registers: at the input of their clock gate, or,
-for ungated input registers, on the net that feeds their leaf buffer. The macro then clocks a little before
-its input registers, which covers much of its 50 ps hold window without delay buffers, and the leaf nets keep
-only flops (in r10 the row copies' clock pins on a leaf gave 96.9 ps of slew at TT). Each macro has a
-BUFx12f of its own beside its pins. A macro that still clocks after the flops' mean arrival, as the row copies
-did by 16 ps in trial r3, takes its clock one level higher.
+built, each bank pair (both its banks) and each row copy (its read and write clock) takes its clock from a
+BUFx24 of its own beside its clock pins. That is the leaves' cell, and its input hangs on the nearest net of
+the ungated tree two levels above the leaves. A flop below that net passes the tap and its leaf, the macro
+only its own buffer, so the macro is early by one stage's cell delay, and cell delay scales from SS to FF
+as the flops' arrival does. A macro less than 10 ps before the flops' mean at SS takes its clock one level
+higher. The 10 ps cover what the corners can move a stage whose edge is at the clock transition (below).
+The leaf nets keep only flops (in r10 the row copies' clock pins on a leaf gave 96.9 ps of slew at TT).
+
+Until run r23 each macro had a BUFx12f hung one level above its input registers, at the input of their clock
+gate. Bank pair 3's request gates had been raised onto a net of 142 um with 23 loads, so its macros shared
+an edge of 215 ps at SS (r23's tree-stage database) that was mostly wire delay. Wire delay is the same at
+every corner, so those macros clocked 15 ps before the flops' mean at SS but 13 ps after it at FF on r23e.
 
 The clock mux's test input is a sink of clk as far as the tree builder can tell. Left on the tree, it was
 delayed by a chain of 16 buffers to the latency of the whole tree, and in the test modes the register port
@@ -742,6 +748,66 @@ and in run r23e that left one flop on the moved leaf's twin 0.83 ps short of hol
 The resizer's log counts fewer hold buffers than it places, because its count restarts whenever it takes
 buffers back. We count them in the database (instances named ``hold`` and a number): r16 has 7,486, where
 the logs add up to 3,876.
+
+Clock transition
+----------------
+
+Every pin of the clock network is held to one transition of 60 ps: the clock ports' nets, the inputs and
+outputs of the tree's buffers, the clock gates, the clock mux, and the register and macro clock pins, at
+every corner and in every mode. The constraints set it once for all clocks (``set_max_transition
+-clock_path`` in ``constraints/common.sdc``), because the limit takes no corner and every stage of the flow
+loads SS, TT and FF together. Sign-off's electrical check then judges it with the other limits, and our clock
+script reads it at SS, TT and FF in every mode on the final layout. Clock edges are slowest at SS, so the
+tree is built to it there.
+
+The value follows from sign-off's 60 ps at TT at register clock pins and from two measurements on run r23's
+tree-stage database (placement parasitics, clock wire on M5):
+
+* The ratio of SS to TT transition depends on what makes the edge slow. An edge that a cell shapes is 1.35
+  times slower at SS than at TT (median over the 10,251 register clock pins, 1.31 to 1.44 for four in five
+  of them). An edge that a long wire shapes is as slow at TT as at SS: every pin over 60 ps at SS reads 0.99
+  to 1.04 times its TT figure. A limit at SS above 60 ps would therefore let such an edge through at TT
+  over sign-off's figure.
+* A slow edge moves the clock differently from SS to FF. Cell delay scales with the corner (the flops' mean
+  arrival is 1.56 times larger at SS than at FF), and wire delay does not. The table gives, for each stage
+  of the tree (a clock cell's input to the next clock pin that it drives), how far it moves the sinks behind
+  it against the flops' mean between SS and FF, binned by the transition at its load pin at SS.
+
+=======================  ======  ============  ============  ================================
+transition at SS (ps)    stages  delay at SS   delay at FF   shift against the mean (ps),
+                                 (ps)          (ps)          mean and largest
+=======================  ======  ============  ============  ================================
+under 20                 10,564  32.2          20.0          +1.1, +3.5
+20 to 40                 1,501   41.4          26.1          +0.7, +8.5
+40 to 60                 65      46.0          31.7          -3.5, -9.3
+60 to 80                 45      50.0          38.6          -10.3, -12.9
+80 to 100                7       59.4          47.6          -14.9, -16.8
+100 to 120               10      65.6          55.2          -20.5, -24.0
+over 120                 26      90.1          80.3          -35.3, -45.7
+=======================  ======  ============  ============  ================================
+
+A negative shift means that the sinks behind the stage clock earlier at SS and later at FF than the
+others. Below 40 ps a stage stays within a few ps of the flops' scaling, and at 60 ps it moves its sinks by
+up to about 10 ps, which the skew bound and the macros' 10 ps margin can take. Above it the shift grows
+quickly. A limit of 60 ps at SS therefore serves both, and corresponds to 44 ps at TT on an edge shaped by
+a cell, which leaves 16 ps for extraction under sign-off's 60 ps.
+
+On r23's tree-stage database 12 clock nets were over 60 ps at SS and 3 over 120 ps. None was a weak driver
+except the clock mux (60.0 ps at its output): the tree's buffers drove their own output at 18 to 46 ps. The
+builder places a buffer at a branch point of its H-tree, and several stood about 50 um from the cluster of
+loads that they drove (``clknet_5_26__leaf_clk_regs``: 11 leaves, 124.8 ps). The worst net,
+``clknet_2_3__leaf_clk``, spanned 142 um with 23 loads, among them the raised request gates of bank pair 3 and
+the entry gates of the warp unit's bank 3, and read 215.6 ps at SS at the request gates' clock pins. The clk
+port's own net read 84.0 ps, 73 um from the pin to the first buffer with the port's BUFx4 drive.
+
+The tree stage repairs every net over the limit, at SS, three times (``flow/cts_post.tcl``): once the leaves
+stand at their flops, again after the gates are raised and before anything is tapped by its arrival, and
+last before the timing repair. A buffer more than 10 um from the centre of its loads moves there, so that
+the long wire sits on the net above, which carries one load. A buffer already there gets a twin on the same
+input for half of its loads, split along the longer side. A net driven by the clk port or the clock mux gets
+a BUFx24 beside its driver. A repair only speeds a branch up, so the pass-through stage's delay buffers are
+counted again after the last one. Global route and the detailed route do not change the tree, and the ECO's
+moves of clock buffers must keep to the same limit.
 
 Bounds
 ------

@@ -76,10 +76,11 @@ proc is_dummy {inst} {
 # The limit holds at every pin of the clock network. The tree builder places its buffers at the branch points of
 # an H-tree, and in r23 some drove 80 to 140 um of wire to sinks clustered far from them, which gave up to 215 ps
 # at SS at the far end. Such an edge is mostly wire delay, which does not scale with the corner as cell delay
-# does, so it also moved the flops behind it between SS and FF. A buffer more than 10 um from its sinks' centre
-# moves there, so that the wire sits on the net above, which carries one load. A buffer already there gets a
-# twin on the same input for half of its sinks, split along the longer side. A net driven by the clk port or
-# by the clock mux gets a BUFx24 beside its driver. Slews are read at the slowest corner.
+# does, so it also moved the flops behind it between SS and FF. A buffer more than 10 um from sinks that lie
+# within 45 um moves to their centre, so that the wire sits on the net above, which carries one load. Any
+# other buffer gets a twin on the same input for half of its sinks, split along the longer side, and each
+# goes to the centre of its half. A net driven by the clk port or by the clock mux gets a BUFx24 beside its
+# driver. Slews are read at the slowest corner.
 proc pin_location {iterm} {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
@@ -155,7 +156,12 @@ proc repair_clock_slews {limit} {
         continue
       }
       lassign [$driver getLocation] x y
-      if {abs($cx - $x) + abs($cy - $y) > 10 * $dbu} {
+      set far [expr {abs($cx - $x) + abs($cy - $y) > 10 * $dbu}]
+      set xs [lmap sink $sinks {lindex $sink 1}]
+      set ys [lmap sink $sinks {lindex $sink 2}]
+      set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+      set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      if {$far && ($width + $height <= 45 * $dbu || [llength $sinks] < 2)} {
         $driver setLocation $cx $cy
         incr moved
         continue
@@ -163,9 +169,7 @@ proc repair_clock_slews {limit} {
       if {[llength $sinks] < 2} {
         continue
       }
-      set xs [lmap sink $sinks {lindex $sink 1}]
-      set ys [lmap sink $sinks {lindex $sink 2}]
-      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set axis [expr {$width >= $height ? 1 : 2}]
       set sorted [lsort -integer -index $axis $sinks]
       set half [expr {[llength $sorted] / 2}]
       set twin [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_slew[incr ::slew_buffers]"]
