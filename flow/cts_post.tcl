@@ -457,10 +457,11 @@ dict for {leaf_name clock_pins} $shared {
 global_connect
 estimate_parasitics -placement
 
-# The stage's leaves hang on one BUFx24 of their own beside the strip, tapped on the ungated tree net at
+# The stage's leaves hang on one BUFx24 of their own beside the strip, tapped on the register tree net at
 # which they land closest to 30 ps before the flops' mean at SS. Raising the leaves one by one onto the
 # tree above them was tried first (trial w2 on r16's placement): 15 BUFx24 inputs on one upper net
-# slowed it so much that the stage still clocked at the mean.
+# slowed it so much that the stage still clocked at the mean. A net of the gates' tree is not tapped: in
+# trial k3 on r23's placement the stage's 167 um of wire on such a net made the gates below it 27 ps late.
 set west_target_offset -30.0
 set branch [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] pt_west_clkbuf]
 set branch_net [odb::dbNet_create $block pt_west_clkbuf_clk]
@@ -493,7 +494,7 @@ proc west_arrival {leaves} {
 }
 set taps {}
 foreach inst [$block getInsts] {
-  if {![regexp {^clkbuf_[0-9]+_[0-9_]*clk} [$inst getName]] || ![on_ungated_tree $inst]} {
+  if {![regexp {^clkbuf_[0-9]+_[0-9_]*clk_regs$} [$inst getName]] || ![on_ungated_tree $inst]} {
     continue
   }
   lappend taps $inst
@@ -507,7 +508,7 @@ for {set round 0} {$round < 6} {incr round} {
   set error [expr {$now - $target}]
   lappend tried [format "%s %.1f" [$tap_net getName] $error]
   lappend measured [list $error $tap_net]
-  if {abs($error) <= 8.0} {
+  if {abs($error) <= 12.0} {
     break
   }
   # the tap whose output arrival plus about 1 ps for each 10 um of wire is the current tap's minus the error
@@ -538,11 +539,13 @@ for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
 }
 
-# The tree's levels are about 30 ps apart, so the closest tap that is not late is kept, and delay
-# buffers ahead of the branch take up what it is early.
+# The tree's levels are about 30 ps apart, so the closest tap that is not more than 12 ps late is kept,
+# and delay buffers ahead of the branch take up what it is early. A stage 18 ps before the mean is still
+# well inside the skew bound.
+
 set kept ""
 foreach entry [lsort -real -index 0 $measured] {
-  if {[lindex $entry 0] <= 8.0 && ($kept eq "" || [lindex $entry 0] > [lindex $kept 0])} {
+  if {[lindex $entry 0] <= 12.0 && ($kept eq "" || [lindex $entry 0] > [lindex $kept 0])} {
     set kept $entry
   }
 }
