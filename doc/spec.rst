@@ -576,14 +576,15 @@ register's early clock, and each bit took 4 to 7 hold buffers, 1,618 for the 288
 The 5 um west strip has room beside its flops, input buffers and scan inverters for one or two more cells per
 bit within the bank row's height, so most of the hold buffers spilled north and south of the row.
 
-The stage therefore gets a branch of its own. Its flops are taken off leaves that they share with other
-flops and put on twins of those leaves, and all its leaves hang on one BUFx24 beside the strip. That buffer is
-tapped on the ungated tree net at which the stage lands closest to 30 ps before the flops' mean at SS, and
-BUFx2 delay buffers ahead of it take up a tap that is early. Thirty ps keeps the stage inside the skew bound
-of 40 ps either side of the mean (below), and inside sign-off's 50 ps for port registers. The tree's levels are
-about 30 ps apart at SS, so the tap alone cannot be chosen finer. In run r17 the stage clocked 22 to 27 ps
-before the mean at SS and took 3 to 5 hold buffers a bit (1,013 in all), still more than the strip holds,
-because the capture clock's OCV spread alone nearly fills the hold window at FF.
+The stage therefore gets a branch of its own. Its flops are taken off leaves that they share with other flops
+and put on twins of those leaves, and all its leaves hang on one BUFx24 beside the strip. That buffer is
+tapped on the register tree net at which the stage lands closest to 30 ps before the flops' mean at SS (a tap
+up to 12 ps late is taken), and BUFx2 delay buffers ahead of it take up a tap that is early. A net of the
+gates' tree is never tapped, because the stage's long wire on it makes the gates below late. Thirty ps keeps
+the stage inside the skew bound of 40 ps either side of the mean (below), and inside sign-off's 50 ps for port
+registers. The tree's levels are about 30 ps apart at SS, so the tap alone cannot be chosen finer. In run r17
+the stage clocked 22 to 27 ps before the mean at SS and took 3 to 5 hold buffers a bit (1,013 in all), still
+more than the strip holds, because the capture clock's OCV spread alone nearly fills the hold window at FF.
 
 Trunk and depth
 ---------------
@@ -691,7 +692,9 @@ the ungated tree two levels above the leaves. A flop below that net passes the t
 only its own buffer, so the macro is early by one stage's cell delay, and cell delay scales from SS to FF
 as the flops' arrival does. A macro less than 10 ps before the flops' mean at SS takes its clock one level
 higher. The 10 ps cover what the corners can move a stage whose edge is at the clock transition (below).
-The leaf nets keep only flops (in r10 the row copies' clock pins on a leaf gave 96.9 ps of slew at TT).
+The leaf nets keep only flops (in r10 the row copies' clock pins on a leaf gave 96.9 ps of slew at TT). In
+trial k4 (run record r23t) the macros clocked 12.6 to 53.8 ps before the flops' mean at SS and 5.4 to 33.0 ps
+at FF on placement parasitics, where r23's tree stage gave 28.7 to 52.4 ps and 2.2 ps after to 31.3 ps before.
 
 Until run r23 each macro had a BUFx12f hung one level above its input registers, at the input of their clock
 gate. Bank pair 3's request gates had been raised onto a net of 142 um with 23 loads, so its macros shared
@@ -753,12 +756,14 @@ Clock transition
 ----------------
 
 Every pin of the clock network is held to one transition of 60 ps: the clock ports' nets, the inputs and
-outputs of the tree's buffers, the clock gates, the clock mux, and the register and macro clock pins, at
-every corner and in every mode. The constraints set it once for all clocks (``set_max_transition
--clock_path`` in ``constraints/common.sdc``), because the limit takes no corner and every stage of the flow
-loads SS, TT and FF together. Sign-off's electrical check then judges it with the other limits, and our clock
-script reads it at SS, TT and FF in every mode on the final layout. Clock edges are slowest at SS, so the
-tree is built to it there.
+outputs of the tree's buffers, the clock gates, the clock mux, and the register and macro clock pins, at every
+corner and in every mode. The constraints set it once for all clocks (``set_max_transition -clock_path`` in
+``constraints/common.sdc``), because the limit takes no corner and every stage of the flow loads SS, TT and FF
+together. Our clock script reads it from the constraints and judges it at SS, TT and FF in every mode on the
+final layout, and ``make signoff`` fails where a pin is over. Sign-off's electrical check does not judge it:
+on run r23's final layout, rebuilt from its commit (run record r23t), it passed with these constraints and no
+pin over, where our script found 167 clock pin transitions over 60 ps at SS. Clock edges are slowest at SS, so
+the tree is built to it there.
 
 The value follows from sign-off's 60 ps at TT at register clock pins and from two measurements on run r23's
 tree-stage database (placement parasitics, clock wire on M5):
@@ -790,7 +795,8 @@ A negative shift means that the sinks behind the stage clock earlier at SS and l
 others. Below 40 ps a stage stays within a few ps of the flops' scaling, and at 60 ps it moves its sinks by
 up to about 10 ps, which the skew bound and the macros' 10 ps margin can take. Above it the shift grows
 quickly. A limit of 60 ps at SS therefore serves both, and corresponds to 44 ps at TT on an edge shaped by
-a cell, which leaves 16 ps for extraction under sign-off's 60 ps.
+a cell, which leaves 16 ps for extraction under sign-off's 60 ps. The same table on r23's extracted final
+layout gives the same shifts within 2 ps on average.
 
 On r23's tree-stage database 12 clock nets were over 60 ps at SS and 3 over 120 ps. None was a weak driver
 except the clock mux (60.0 ps at its output): the tree's buffers drove their own output at 18 to 46 ps. The
@@ -801,13 +807,18 @@ the entry gates of the warp unit's bank 3, and read 215.6 ps at SS at the reques
 port's own net read 84.0 ps, 73 um from the pin to the first buffer with the port's BUFx4 drive.
 
 The tree stage repairs every net over the limit, at SS, three times (``flow/cts_post.tcl``): once the leaves
-stand at their flops, again after the gates are raised and before anything is tapped by its arrival, and
-last before the timing repair. A buffer more than 10 um from the centre of its loads moves there, so that
-the long wire sits on the net above, which carries one load. A buffer already there gets a twin on the same
-input for half of its loads, split along the longer side. A net driven by the clk port or the clock mux gets
-a BUFx24 beside its driver. A repair only speeds a branch up, so the pass-through stage's delay buffers are
-counted again after the last one. Global route and the detailed route do not change the tree, and the ECO's
-moves of clock buffers must keep to the same limit.
+stand at their flops, again after the gates are raised and before anything is tapped by its arrival, and last
+before the timing repair. A buffer whose loads lie within 45 um but more than 10 um from it moves to their
+centre, so that the long wire sits on the net above, which carries one load. A wider net gets a twin of its
+buffer on the same input, the loads are halved along the longer side, and each buffer stands at the centre of
+its half. A net driven by the clk port or the clock mux gets a BUFx24 beside its driver. A repair only speeds
+a branch up, so the pass-through stage's delay buffers are counted again after the last one. Global route and
+the detailed route do not change the tree, and the ECO's moves of clock buffers must keep to the same limit.
+
+In trial k4 on r23's placed database (run record r23t) the tree stage met the limit, with 59.4 ps at the
+slowest pin at SS, and the flops spread 55.8 ps at SS and 47.6 ps at FF, against 64.3 and 57.2 ps for r23's
+own tree stage, on placement parasitics. The stage moved 6 buffers to their loads, made 7 twins and added
+the two BUFx24 at the clk port and the clock mux.
 
 Bounds
 ------

@@ -461,7 +461,7 @@ estimate_parasitics -placement
 # which they land closest to 30 ps before the flops' mean at SS. Raising the leaves one by one onto the
 # tree above them was tried first (trial w2 on r16's placement): 15 BUFx24 inputs on one upper net
 # slowed it so much that the stage still clocked at the mean. A net of the gates' tree is not tapped: in
-# trial k3 on r23's placement the stage's 167 um of wire on such a net made the gates below it 27 ps late.
+# trial k3 on r23's placement the stage's 167 um of wire on such a net put the gates below it 47 ps late.
 set west_target_offset -30.0
 set branch [odb::dbInst_create $block [[ord::get_db] findMaster BUFx24_ASAP7_75t_L] pt_west_clkbuf]
 set branch_net [odb::dbNet_create $block pt_west_clkbuf_clk]
@@ -542,7 +542,6 @@ for {set round 0} {$round < 6} {incr round} {
 # The tree's levels are about 30 ps apart, so the closest tap that is not more than 12 ps late is kept,
 # and delay buffers ahead of the branch take up what it is early. A stage 18 ps before the mean is still
 # well inside the skew bound.
-
 set kept ""
 foreach entry [lsort -real -index 0 $measured] {
   if {[lindex $entry 0] <= 12.0 && ($kept eq "" || [lindex $entry 0] > [lindex $kept 0])} {
