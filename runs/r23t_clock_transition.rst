@@ -127,9 +127,9 @@ internal ones rose from about 1,000 to 2,200, as the gated flops now clock 7.1 p
 average at SS, where r23's clocked 13.5 ps after them. The clock power at TT with the default activity rose by
 0.063 mW. Of that, the ungated tree (with the twins, the port and mux buffers and the pass-through stage) is
 0.028 mW lower, the macros' six BUFx24 draw as much as the ten BUFx12f did, the delay chains ahead of the
-gates add 0.044 mW (29 BUFx2 against 8), and the 811 buffers behind the gates add 0.050 mW with no change to
-their cells, which is the default activity of their enables and moves between trials (k3: 0.004 mW lower than
-r23).
+gates add 0.044 mW (29 BUFx2 against 8), and the 811 buffers behind the gates, the same cells on the same
+nets, add 0.050 mW (in k3 they drew 0.004 mW less than in r23). That last part moves between trials without a
+change of cells and was not traced further.
 
 Checks on r23's final layout
 ----------------------------
