@@ -131,6 +131,11 @@ gates add 0.044 mW (29 BUFx2 against 8), and the 811 buffers behind the gates, t
 nets, add 0.050 mW (in k3 they drew 0.004 mW less than in r23). That last part moves between trials without a
 change of cells and was not traced further.
 
+``make own-clocks`` on k4's tree-stage database, with placement parasitics (``OWN_SPEF=``), passed in all nine
+sessions: skew 55.8 ps at SS and 47.6 ps at FF, the latest flop at 371.4 ps, every macro inside its band, and
+the slowest clock pin at 59.4 ps at SS, 57.4 ps at TT and 57.8 ps at FF (``clkbuf_5_10__f_clk_regs/A``, an
+edge shaped by wire, so nearly as slow at TT as at SS).
+
 Checks on r23's final layout
 ----------------------------
 
