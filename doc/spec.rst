@@ -585,6 +585,13 @@ about 30 ps apart at SS, so the tap alone cannot be chosen finer. In run r17 the
 before the mean at SS and took 3 to 5 hold buffers a bit (1,013 in all), still more than the strip holds,
 because the capture clock's OCV spread alone nearly fills the hold window at FF.
 
+The kit's hold cells (below) take the stage to one or two cells a bit. On r23's placed database the tree
+stage then put one HB4xp67 on every bit (288), where r23 put 2 to 4 BUFx2 (771), and after global route 49
+bits had a BUFx2 besides (trials s3 and s3g of run record r24). Every cell of the stage, input buffers
+included, stands within the strip's width (x from 2.3 to 6.0 um). Those north and south of the bank row
+stand beside their pins, which spread over the whole west edge (5.7 to 129.6 um). How the stage routes with
+them has not been checked.
+
 Trunk and depth
 ---------------
 
@@ -742,6 +749,91 @@ and in run r23e that left one flop on the moved leaf's twin 0.83 ps short of hol
 The resizer's log counts fewer hold buffers than it places, because its count restarts whenever it takes
 buffers back. We count them in the database (instances named ``hold`` and a number): r16 has 7,486, where
 the logs add up to 3,876.
+
+Hold cells
+----------
+
+The kit has four hold cells, HB1xp67 to HB4xp67, which the platform's dont-use list bars together with every
+xp67 cell. The same list reaches synthesis, which must not change, so the flow frees them only for the hold
+repairs in func: the tree stage's repair, the func session at global route and the ECO's func repairs
+(``HOLD_CELLS`` in ``flow/config.mk``). The resizer takes the buffer with the most delay per area at its
+fastest corner, which is HB4xp67 in RVT. Figures from the kit's Liberty, for an input slew of 20 ps and a
+load of 1 fF:
+
+=================  ========  ==============  ============================  ====================
+cell               area um2  input fF, SS    delay ps, SS / TT / FF        FF delay per um2
+                             to FF
+=================  ========  ==============  ============================  ====================
+BUFx2 (RVT)        0.073     0.51 to 0.58    29.9 / 22.1 / 16.9            232
+HB1xp67 (RVT)      0.058     0.30 to 0.34    35.4 / 25.3 / 19.0            326
+HB4xp67 (LVT)      0.102     0.71 to 0.85    70.0 / 49.4 / 38.0            373
+HB4xp67 (RVT)      0.102     0.68 to 0.80    93.9 / 63.2 / 46.1            452
+=================  ========  ==============  ============================  ====================
+
+An HB4xp67 buys about twice the hold of a BUFx2 for each um2 and is 7 sites wide against 5. Its slew limit
+is the kit's 320 ps, and its pins are drawn like a buffer's, on M1 at the cell's west and east ends. At SS it
+is 2.0 times slower than at FF, against 1.8 for BUFx2, so a ps of hold costs a little more setup. The
+test-mode sessions keep BUFx2, because they check setup at 100 MHz. In trial s1 of run record r24, which
+freed the hold cells there too, those sessions placed 36 HB4xp67, and func setup at SS fell to -107.5 ps on
+64 endpoints, the worst behind one of them on ``luma_valid``.
+
+On r23's placed database, with the cells freed as above (trial s3 of run record r24), the tree stage placed
+1,300 HB4xp67 and its capture and shift sessions 38 BUFx2, 1,338 hold cells against r23's 2,523 BUFx2. Every
+input stage took fewer: the pixel and luma streams 1 or 2 a bit against 2 to 6, the pass-through 1 a bit
+against 2 to 4. OpenROAD's pin access, run on that database as the global-route stage runs it, found an
+access point for every one of its 188,240 cell pins, with the HB4xp67 in both row orientations. After the
+tree stage, func setup at SS on the placement estimate read -26.9 ps without the tree stage's slew repair
+(trial s2) and -49.0 ps with it (s3, TNS -981 ps), against r23's -51.4 ps (TNS -159 ps). The worst paths run
+from input ports through a BUFx2 of the test-mode sessions, which come after the func repair, and global
+route repairs setup again. After global route and its sessions (trial s3g) the design held 1,643 hold cells
+(1,360 HB4xp67 and 283 BUFx2) against r23's 3,326 BUFx2, and func read +2.4 ps of setup at SS and +8.0 ps of
+hold at FF on the routing estimate, against r23's +0.1 and +8.1 ps. With the slew margin below at global
+route (trial s4g) the count was 1,655, with +2.4 ps of setup and +7.7 ps of hold. No layout with the hold
+cells has been routed or signed off yet.
+
+Slew margin
+-----------
+
+Every kit cell has a slew limit of 320 ps, and sign-off holds every pin to it at SS, TT and FF, of which SS
+binds. The worst data slew of r23's layout was 320.0 ps at SS (``g_lane[1].u_fill_lane.stage1_chroma[60]``,
+pin SI, run record r23), and r23b, the same commit built again, reads 319.98 ps at that pin. Nothing in the
+flow asked for less. The global-route stage repairs slew up to the limit on its routing estimate, and the
+tree stage did not repair slew at all, although the scan re-stitch and the gate clones make new nets there.
+On r23's tree-stage database 24 pins were over the limit at SS, the worst at 510.6 ps.
+
+We timed two layouts on their extraction and, with the final netlist (``5_1_grt.odb``), on both estimates.
+The extraction that the flow writes (``6_final.spef``) gives sign-off's worst pin at every corner to 0.01 ps
+(at SS, 325.92 against 325.918 ps on r17 and 319.98 against 319.982 ps on r23b). On the pins that the
+extraction puts within 40 ps of the limit at SS, the estimates read low (extracted minus estimated slew, in
+ps):
+
+======  ====  ==========================  ==========================
+layout  pins  global-route estimate       placement estimate
+              median, largest             median, largest
+======  ====  ==========================  ==========================
+r17     16    +17.6, +18.1                +31.3, +107.9
+r23b    48    +12.3, +32.5                +12.2, +88.4
+======  ====  ==========================  ==========================
+
+Sign-off's worst data slew at SS must be at most 315 ps. The two extractions that we can compare agree to
+0.01 ps, so these 5 ps are not spent on our own tools. Like the 5 ps of hold that sign-off must show, they
+are kept for the chip's own extraction of the block, which we cannot measure. The repairs work on estimates,
+so their margin adds the global-route estimate's largest error near the limit: 5 + 32.5 = 37.5 ps, which we
+round up to 12% of the limit (``REPAIR_SLEW_MARGIN``, repairs to 281.6 ps). The same margin holds for the
+tree stage's repair_design, which clears the gross violations before the timing repairs, for the
+global-route stage's repair_design, and for the ECO's slew step, which sizes drivers up on the extraction.
+The placement estimate errs too widely to serve as the last repair. ORFS's own ``SLEW_MARGIN`` would reach
+placement's repair as well, which has no need of it because the tree stage and global route repair again,
+so the flow sets it for global route alone (``flow/grt_pre.tcl``).
+
+At global route with this margin (trial s4g of run record r24, on the tree stage of s3, whose slew repair
+ran at 7%), the stage's repair_design found 6 pins over 281.6 ps on its estimate and added 11 buffers on 5
+nets. A new global route of the stage's result, timed as in the table above, still put 3 pins of one net over
+320 ps (326.2 ps at ``_64263_/A2``, behind an INVx1 that drives 37 um of wire). The same timing of trial s3g
+read that net under 295 ps, so changes elsewhere moved its route by more than 30 ps. The repair at global
+route therefore cannot bound sign-off's worst slew alone, and the ECO's slew step, which works on the
+extraction, remains the last repair. On r23b's layout it would find 44 pins over 281.6 ps at SS, on the nets
+of 6 drivers, two of them scan flops. No layout built with the margin has been routed or signed off yet.
 
 Bounds
 ------

@@ -92,6 +92,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 # the endpoints within 30 ps of a miss, and its tail (up to 40 ps, behind clock gates) is left to the ECO.
 export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
+# The kit's hold cells, which the platform's dont-use list takes out with every xp67 cell. The list also
+# reaches synthesis, so only the hold repairs in func free them: the tree stage's, the func session's at
+# global route and the ECO's.
+export HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
+# Slew margin of the tree stage's and global route's repair_design and of the ECO's slew step, in percent
+# of the Liberty limit (320 ps at every corner)
+export REPAIR_SLEW_MARGIN = 12
 
 # routing and finishing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl

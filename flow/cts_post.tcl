@@ -661,9 +661,18 @@ utl::info FLW 936 [format "clock mux test input on %s, %.0f um away, %.1f ps fro
   [$tap_net getName] $distance $error $target]
 estimate_parasitics -placement
 
+# Slew to the repairs' margin
+# The stage has no repair of its own, and the re-stitched scan links and the gate clones' enables are
+# new nets. On r23's tree-stage database 24 pins were over 320 ps at SS, the worst at 510 ps.
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -verbose
+
 # The hold repair may take more buffers than the resizer allows by default (20% of the instances),
-# since every macro input and every scan link between clock branches needs some.
-repair_timing_helper -max_buffer_percent 35
+# since every macro input and every scan link between clock branches needs some. The kit's hold cells
+# are freed for the hold repair alone, because the dont-use list that excludes them also reaches synthesis.
+repair_timing_helper -setup -max_buffer_percent 35
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing_helper -hold -max_buffer_percent 35
+set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 check_placement -verbose
 set hold_buffers 0

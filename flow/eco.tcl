@@ -191,6 +191,9 @@ global_connect
 # The driver of a net with a pin over its slew limit at any corner moves up one drive strength at a time,
 # in its own cell family and threshold voltage, up to three steps. In r17 an INVx2 drove 36 fF of wire
 # over three loads 220 um apart (g_lane[0].u_fill_lane.out_pixel[20]): 325.9 ps at SS against 320 ps.
+# The limit is lowered by the repairs' slew margin. Every kit cell has 320 ps, and the design limit
+# takes the place of a larger one only.
+set_max_transition [expr {320.0 * (1.0 - $::env(REPAIR_SLEW_MARGIN) / 100.0)}] [current_design]
 proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators -no_line_splits
@@ -296,7 +299,9 @@ foreach corner {ss tt ff} {
   read_spef -corner $corner $spef
 }
 repair_timing -setup -max_buffer_percent 1 -verbose
+unset_dont_use $::env(HOLD_CELLS)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 5 -verbose
+set_dont_use $::env(HOLD_CELLS)
 utl::info FLW 956 [format "after repair: setup %.1f ps, hold %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 

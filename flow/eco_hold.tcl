@@ -97,11 +97,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 source $::env(PROJECT_ROOT)/flow/grt_pre.tcl
 global_route -start_incremental
 
-# Func comes last and repairs setup too, since the test modes' buffers sit on its paths as well.
+# Func comes last and repairs setup too, since the test modes' buffers sit on its paths as well. Only
+# func may take the kit's hold cells, as in flow/test_hold.tcl.
 if {$mode eq "func"} {
   repair_timing -setup -max_buffer_percent 1 -verbose
+  unset_dont_use $::env(HOLD_CELLS)
 }
 repair_timing -hold -hold_margin $margin -max_buffer_percent 5 -verbose
+set_dont_use $::env(HOLD_CELLS)
 
 # Only new cells are legalized, as in flow/eco.tcl.
 set locked {}

@@ -50,8 +50,13 @@ utl::info FLW 937 "$stage $mode before repair: hold [worst min] ps, setup [worst
 # The test modes share most paths with func, so their margin is func's. A larger one at the tree
 # stage (25 ps) put 10,127 buffers on paths that func had left between 15 and 25 ps. Func comes last
 # at global route and repairs setup too, since the test modes' buffers sit on its paths as well.
+# The kit's hold cells serve func alone. A test-mode session checks setup at 100 MHz, so it would put a
+# hold cell of about 100 ps at SS on a path that func needs.
 if {$mode eq "func"} {
-  repair_timing_helper
+  repair_timing_helper -setup
+  unset_dont_use $::env(HOLD_CELLS)
+  repair_timing_helper -hold
+  set_dont_use $::env(HOLD_CELLS)
 } else {
   repair_timing_helper -hold -max_buffer_percent 35
 }
