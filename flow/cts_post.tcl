@@ -813,9 +813,18 @@ set more [delay_west_stage $branch [dict values $west_leaves] $west_target_offse
 utl::info FLW 994 [format "pass-through input stage: %d more delay buffers after the last clock edge repair, %.1f ps from the flops' mean" \
   $more [expr {[west_arrival [dict values $west_leaves]] - [flop_mean]}]]
 
+# Slew to the repairs' margin
+# The stage has no repair of its own, and the re-stitched scan links and the gate clones' enables are
+# new nets. On r23's tree-stage database 24 pins were over 320 ps at SS, the worst at 510 ps.
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -verbose
+
 # The hold repair may take more buffers than the resizer allows by default (20% of the instances),
-# since every macro input and every scan link between clock branches needs some.
-repair_timing_helper -max_buffer_percent 35
+# since every macro input and every scan link between clock branches needs some. The kit's hold cells
+# are freed for the hold repair alone, because the dont-use list that excludes them also reaches synthesis.
+repair_timing_helper -setup -max_buffer_percent 35
+unset_dont_use $::env(HOLD_CELLS)
+repair_timing_helper -hold -max_buffer_percent 35
+set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 check_placement -verbose
 set hold_buffers 0
