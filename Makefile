@@ -62,7 +62,7 @@ signoff: final
 	rm -f $(SIGNOFF_JUDGED)
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record 2>&1 | tee $(SIGNOFF_OUT)/full.log; \
-	python3 scripts/eco_needed.py --trigger-ps $(ECO_HOLD_TRIGGER_PS) $(SIGNOFF_OUT)/tenon_cwf/report.json \
+	python3 scripts/eco_needed.py --trigger-ps $(ECO_HOLD_TRIGGER_PS) --slew-margin-ps $(ECO_SLEW_TRIGGER_PS) $(SIGNOFF_OUT)/tenon_cwf/report.json \
 		> $(SIGNOFF_OUT)/eco_needed.log; \
 	needed=$$?; \
 	cat $(SIGNOFF_OUT)/eco_needed.log; \
@@ -85,12 +85,12 @@ signoff: final
 # reason, and keep a report whose figures are all clear.
 eco-needed-cases:
 	mkdir -p build/eco_needed
-	for case in below_margin missing_figure; do \
-		! python3 scripts/eco_needed.py --trigger-ps $(ECO_HOLD_TRIGGER_PS) tests/cases/eco_needed/$$case.json \
+	for case in below_margin missing_figure slew_near_limit; do \
+		! python3 scripts/eco_needed.py --trigger-ps $(ECO_HOLD_TRIGGER_PS) --slew-margin-ps $(ECO_SLEW_TRIGGER_PS) tests/cases/eco_needed/$$case.json \
 			> build/eco_needed/$$case.out || { echo "eco-needed-cases: $$case kept the layout"; exit 1; }; \
 		grep "^$$case: " tests/cases/eco_needed/expected.txt | \
 		while read -r line; do \
 			grep -qF -- "eco needed: $${line#$$case: }" build/eco_needed/$$case.out || { echo "not reported: $$line"; exit 1; }; \
 		done || exit 1; \
 	done
-	python3 scripts/eco_needed.py --trigger-ps $(ECO_HOLD_TRIGGER_PS) tests/cases/eco_needed/clear.json
+	python3 scripts/eco_needed.py --trigger-ps $(ECO_HOLD_TRIGGER_PS) --slew-margin-ps $(ECO_SLEW_TRIGGER_PS) tests/cases/eco_needed/clear.json

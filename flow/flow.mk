@@ -74,6 +74,8 @@ ECO_ROUTE_ATTEMPTS ?= 3
 # hold margins of the specification, section Clock tree: sign-off's slack under which make signoff takes
 # the ECO, and the ECO's own repair margin
 ECO_HOLD_TRIGGER_PS ?= 5
+# and the distance from the Liberty slew limit under which sign-off's worst slew takes the ECO (section Slew margin)
+ECO_SLEW_TRIGGER_PS ?= 5
 ECO_HOLD_MARGIN_PS ?= 8
 ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
