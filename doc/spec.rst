@@ -910,7 +910,9 @@ nets. A new global route of the stage's result, timed as in the table above, sti
 read that net under 295 ps, so changes elsewhere moved its route by more than 30 ps. The repair at global
 route therefore cannot bound sign-off's worst slew alone, and the ECO's slew step, which works on the
 extraction, remains the last repair. On r23b's layout it would find 44 pins over 281.6 ps at SS, on the nets
-of 6 drivers, two of them scan flops. No layout built with the margin has been routed or signed off yet.
+of 6 drivers, two of them scan flops. So that the ECO runs for slew as well, ``make signoff`` sends a layout to
+it when sign-off's worst slew in any mode and corner is within 5 ps of its limit, as it does for hold under 5
+ps (``scripts/eco_needed.py``). No layout built with the margin has been routed or signed off yet.
 
 Bounds
 ------
