@@ -577,6 +577,13 @@ order:
   is the one with the fewest buffers that lands from 5 ps early to 8 ps late, and the leaves then take up
   any lateness.
 
+On r23's placed database, with the builder's tree as r23 built it and this step alone, 87 of the 152
+gates and clones land in the window at SS, and the gated flops' mean comes to 1.6 ps after the ungated
+mean, against 28 gates and 6.7 ps with the rules of r23. Nineteen gates stay more than 8 ps late, the
+latest by 24.5 ps (``u_warp_unit.u_target_gate``), because no net of the gates' tree near them is early
+enough and their leaves are already BUFx6f. The smaller leaves also lower the clock power at TT from 11.4
+to 10.5 mW on that database and raise the gated flops' clock slew at SS from 26 to 42 ps.
+
 No gate is raised onto an upper net. Until r23 a gate late by more than 20 ps was moved one level up its
 tree, and the extra pins and wire slowed every branch below those nets. On r23's tree the 19 raises made
 the warp unit's bank 2 entry gates 17 ps later, and the net that took bank pair 3's request gates reached
