@@ -47,8 +47,12 @@ r23   ff7ea37   2       sign-off           +18.9     0.0         -4.3    0      
 r23e  ff7ea37   2       ECO on r23 in      +19.3     0.0         -0.8    n/a       0      24,240
                         make signoff,
                         sign-off
-r23t  fc141dc   2       clock-tree trials  n/a       n/a         n/a     n/a       n/a    24,240
+r24   fc141dc   2       clock-tree trials  n/a       n/a         n/a     n/a       n/a    24,240
                         on r23 placement
+r25   c2e71d7   2       slew and hold-     +2.4      n/a         +7.7    n/a       n/a    24,240
+                        cell trials to
+                        global route on
+                        r23 placement
 ====  ========  ======  =================  ========  ==========  ======  ========  =====  ============
 
 From r10 on the figures are sign-off's, on extracted parasitics; before that they are the flow's own view.

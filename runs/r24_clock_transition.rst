@@ -1,4 +1,4 @@
-r23t: one clock transition, and the macros early at both corners
+r24: one clock transition, and the macros early at both corners
 ================================================================
 
 Run r23e missed the clock check on skew (93.6 ps at SS, 81.1 ps at FF) and on bank pair 3's macros, which
