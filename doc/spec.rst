@@ -614,7 +614,7 @@ more than the strip holds, because the capture clock's OCV spread alone nearly f
 
 The kit's hold cells (below) take the stage to one or two cells a bit. On r23's placed database the tree
 stage then put one HB4xp67 on every bit (288), where r23 put 2 to 4 BUFx2 (771), and after global route 49
-bits had a BUFx2 besides (trials s3 and s3g of run record r24). Every cell of the stage, input buffers
+bits had a BUFx2 besides (trials s3 and s3g of run record r25). Every cell of the stage, input buffers
 included, stands within the strip's width (x from 2.3 to 6.0 um). Those north and south of the bank row
 stand beside their pins, which spread over the whole west edge (5.7 to 129.6 um). How the stage routes with
 them has not been checked.
@@ -726,7 +726,7 @@ only its own buffer, so the macro is early by one stage's cell delay, and cell d
 as the flops' arrival does. A macro less than 10 ps before the flops' mean at SS takes its clock one level
 higher. The 10 ps cover what the corners can move a stage whose edge is at the clock transition (below).
 The leaf nets keep only flops (in r10 the row copies' clock pins on a leaf gave 96.9 ps of slew at TT). In
-trial k4 (run record r23t) the macros clocked 12.6 to 53.8 ps before the flops' mean at SS and 5.4 to 33.0 ps
+trial k4 (run record r24) the macros clocked 12.6 to 53.8 ps before the flops' mean at SS and 5.4 to 33.0 ps
 at FF on placement parasitics, where r23's tree stage gave 28.7 to 52.4 ps and 2.2 ps after to 31.3 ps before.
 
 Until run r23 each macro had a BUFx12f hung one level above its input registers, at the input of their clock
@@ -794,7 +794,7 @@ corner and in every mode. The constraints set it once for all clocks (``set_max_
 ``constraints/common.sdc``), because the limit takes no corner and every stage of the flow loads SS, TT and FF
 together. Our clock script reads it from the constraints and judges it at SS, TT and FF in every mode on the
 final layout, and ``make signoff`` fails where a pin is over. Sign-off's electrical check does not judge it:
-on run r23's final layout, rebuilt from its commit (run record r23t), it passed with these constraints and no
+on run r23's final layout, rebuilt from its commit (run record r24), it passed with these constraints and no
 pin over, where our script found 167 clock pin transitions over 60 ps at SS. Clock edges are slowest at SS, so
 the tree is built to it there.
 
@@ -848,7 +848,7 @@ its half. A net driven by the clk port or the clock mux gets a BUFx24 beside its
 a branch up, so the pass-through stage's delay buffers are counted again after the last one. Global route and
 the detailed route do not change the tree, and the ECO's moves of clock buffers must keep to the same limit.
 
-In trial k4 on r23's placed database (run record r23t) the tree stage met the limit, with 59.4 ps at the
+In trial k4 on r23's placed database (run record r24) the tree stage met the limit, with 59.4 ps at the
 slowest pin at SS, and the flops spread 55.8 ps at SS and 47.6 ps at FF, against 64.3 and 57.2 ps for r23's
 own tree stage, on placement parasitics. The stage moved 6 buffers to their loads, made 7 twins and added
 the two BUFx24 at the clk port and the clock mux.
@@ -876,11 +876,11 @@ HB4xp67 (RVT)      0.102     0.68 to 0.80    93.9 / 63.2 / 46.1            452
 An HB4xp67 buys about twice the hold of a BUFx2 for each um2 and is 7 sites wide against 5. Its slew limit
 is the kit's 320 ps, and its pins are drawn like a buffer's, on M1 at the cell's west and east ends. At SS it
 is 2.0 times slower than at FF, against 1.8 for BUFx2, so a ps of hold costs a little more setup. The
-test-mode sessions keep BUFx2, because they check setup at 100 MHz. In trial s1 of run record r24, which
+test-mode sessions keep BUFx2, because they check setup at 100 MHz. In trial s1 of run record r25, which
 freed the hold cells there too, those sessions placed 36 HB4xp67, and func setup at SS fell to -107.5 ps on
 64 endpoints, the worst behind one of them on ``luma_valid``.
 
-On r23's placed database, with the cells freed as above (trial s3 of run record r24), the tree stage placed
+On r23's placed database, with the cells freed as above (trial s3 of run record r25), the tree stage placed
 1,300 HB4xp67 and its capture and shift sessions 38 BUFx2, 1,338 hold cells against r23's 2,523 BUFx2. Every
 input stage took fewer: the pixel and luma streams 1 or 2 a bit against 2 to 6, the pass-through 1 a bit
 against 2 to 4. OpenROAD's pin access, run on that database as the global-route stage runs it, found an
@@ -929,7 +929,7 @@ The placement estimate errs too widely to serve as the last repair. ORFS's own `
 placement's repair as well, which has no need of it because the tree stage and global route repair again,
 so the flow sets it for global route alone (``flow/grt_pre.tcl``).
 
-At global route with this margin (trial s4g of run record r24, on the tree stage of s3, whose slew repair
+At global route with this margin (trial s4g of run record r25, on the tree stage of s3, whose slew repair
 ran at 7%), the stage's repair_design found 6 pins over 281.6 ps on its estimate and added 11 buffers on 5
 nets. A new global route of the stage's result, timed as in the table above, still put 3 pins of one net over
 320 ps (326.2 ps at ``_64263_/A2``, behind an INVx1 that drives 37 um of wire). The same timing of trial s3g

@@ -28,16 +28,16 @@ Each layout was timed three ways at SS, TT and FF: its ``6_final.spef``, and the
 (``5_1_grt.odb``) with the placement estimate and with a new global route and its estimate, as the flow's
 sessions make it. Our extraction gives sign-off's worst pin at each corner to 0.01 ps:
 
-======  ======  =================================================  ===========  ===========
-layout  corner  sign-off's worst pin                               sign-off ps  our SPEF ps
-======  ======  =================================================  ===========  ===========
-r17     SS      place4982/A                                        325.918      325.92
-r17     TT      place4982/A                                        225.6        225.60
-r17     FF      _51397_/A                                          202.0        202.00
-r23b    SS      g_lane[1].u_fill_lane.stage1_chroma[60]/SI         319.982      319.98
-r23b    TT      u_bank_pair_3.g_buffer[1].u_request_gate.u_icg/CLK 251.405      251.41
-r23b    FF      u_bank_pair_3.g_buffer[1].u_request_gate.u_icg/CLK 264.861      264.86
-======  ======  =================================================  ===========  ===========
+======  ======  ===================================================  ===========  ===========
+layout  corner  sign-off's worst pin                                 sign-off ps  our SPEF ps
+======  ======  ===================================================  ===========  ===========
+r17     SS      place4982/A                                          325.918      325.92
+r17     TT      place4982/A                                          225.6        225.60
+r17     FF      _51397_/A                                            202.0        202.00
+r23b    SS      g_lane[1].u_fill_lane.stage1_chroma[60]/SI           319.982      319.98
+r23b    TT      u_bank_pair_3.g_buffer[1].u_request_gate.u_icg/CLK   251.405      251.41
+r23b    FF      u_bank_pair_3.g_buffer[1].u_request_gate.u_icg/CLK   264.861      264.86
+======  ======  ===================================================  ===========  ===========
 
 Error of the estimates, extracted minus estimated slew at SS, on the pins that the extraction puts at 280 ps
 or more (a pin under the estimate's list counts at the list's floor, so the error is a lower bound there):
@@ -114,23 +114,23 @@ Trial s1 freed the cells in the capture and shift sessions too. Those sessions c
 Trials s2 and s3 keep BUFx2 there; s3 also has the slew repair at the tree stage (at 7%, which found 14
 nets and added 27 buffers). Both gave the same hold counts.
 
-=========================================  ============  ============  ============  ============
-figure (r23's placed database)             r23 (r23b)    s3 tree       s3g global    s4g global
-                                                                       route (7%)    route (12%)
-=========================================  ============  ============  ============  ============
-hold cells after the tree stage's repair   2,294         1,300         1,300         1,300
-after the tree's capture and shift         2,523         1,338         1,338         1,338
-after global route and its sessions        3,326         -             1,643         1,655
-  of which HB4xp67 / BUFx2                 0 / 3,326     1,300 / 38    1,360 / 283   1,327 / 328
-first stage per bit: pix_, luma_           2 to 6        1 or 2        1 or 2        1 or 2
-first stage per bit: pt_in_ (total)        2 to 4 (771)  1 (288)       1 or 2 (337)  1 or 2 (337)
-func setup at SS, tree stage (ps, TNS)     -51.4, -159   -49.0, -981   -             -
-func after global route: setup SS / hold   +0.12 / +8.05 -             +2.43 / +8.01 +2.44 / +7.69
+=========================================  ==============  ==============  ==============  ==============
+figure (r23's placed database)             r23 (r23b)      s3 tree         s3g global      s4g global
+                                                                           route (7%)      route (12%)
+=========================================  ==============  ==============  ==============  ==============
+hold cells after the tree stage's repair   2,294           1,300           1,300           1,300
+after the tree's capture and shift         2,523           1,338           1,338           1,338
+after global route and its sessions        3,326           -               1,643           1,655
+of which HB4xp67 / BUFx2                   0 / 3,326       1,300 / 38      1,360 / 283     1,327 / 328
+first stage per bit: pix_, luma_           2 to 6          1 or 2          1 or 2          1 or 2
+first stage per bit: pt_in_ (total)        2 to 4 (771)    1 (288)         1 or 2 (337)    1 or 2 (337)
+func setup at SS, tree stage (ps, TNS)     -51.4, -159     -49.0, -981     -               -
+func after global route: setup SS / hold   +0.12 / +8.05   -               +2.43 / +8.01   +2.44 / +7.69
 FF (ps)
-capture, shift hold at FF after global     +6.08, +8.14  -             +8.01, +8.05  +8.03, +8.32
+capture, shift hold at FF after global     +6.08, +8.14    -               +8.01, +8.05    +8.03, +8.32
 route (ps)
-pin access: pins without an access point   0 of 190,562  0 of 188,240  -             -
-=========================================  ============  ============  ============  ============
+pin access: pins without an access point   0 of 190,562    0 of 188,240    -               -
+=========================================  ==============  ==============  ==============  ==============
 
 The pass-through input stage's cells all stand within the west strip's width (x 2.3 to 6.0 um in r23b, s3
 and s3g). 185 bits of s3 (209 of r23b) have a cell north or south of the bank row's height, next to pins
