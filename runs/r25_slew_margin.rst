@@ -122,8 +122,8 @@ hold cells after the tree stage's repair   2,294           1,300           1,300
 after the tree's capture and shift         2,523           1,338           1,338           1,338
 after global route and its sessions        3,326           -               1,643           1,655
 of which HB4xp67 / BUFx2                   0 / 3,326       1,300 / 38      1,360 / 283     1,327 / 328
-first stage per bit: pix_, luma_           2 to 6          1 or 2          1 or 2          1 or 2
-first stage per bit: pt_in_ (total)        2 to 4 (771)    1 (288)         1 or 2 (337)    1 or 2 (337)
+first stage per bit: pixel, luma            2 to 6          1 or 2          1 or 2          1 or 2
+first stage per bit: pass-through (total)  2 to 4 (771)    1 (288)         1 or 2 (337)    1 or 2 (337)
 func setup at SS, tree stage (ps, TNS)     -51.4, -159     -49.0, -981     -               -
 func after global route: setup SS / hold   +0.12 / +8.05   -               +2.43 / +8.01   +2.44 / +7.69
 FF (ps)
