@@ -9,12 +9,12 @@ SIGNOFF_OUT := build/signoff
 include flow/flow.mk
 include scripts/own_checks.mk
 
-.PHONY: all ci test model-test cases cases-check eco-needed-cases unit bench sign-function sign-early signoff handoff clean
+.PHONY: all ci test model-test cases cases-check eco-needed-cases eco-rounds-cases unit bench sign-function sign-early signoff handoff clean
 
 all: place
 
 # continuous integration: everything below, about twenty minutes
-ci: model-test cases-check eco-needed-cases unit sign-function flow-check sign-early floorplan-bad
+ci: model-test cases-check eco-needed-cases eco-rounds-cases unit sign-function flow-check sign-early floorplan-bad
 
 test: ci
 
@@ -29,7 +29,7 @@ cases:
 cases-check:
 	rm -rf build/cases && mkdir -p build/cases
 	python3 model/gen_cases.py --out build/cases
-	diff -r -x README.rst -x floorplan_bad -x handoff_bad -x passthrough_detour -x eco_needed tests/cases build/cases
+	diff -r -x README.rst -x floorplan_bad -x handoff_bad -x passthrough_detour -x eco_needed -x eco_rounds tests/cases build/cases
 
 # unit benches
 unit:
@@ -94,3 +94,26 @@ eco-needed-cases:
 		done || exit 1; \
 	done
 	python3 scripts/eco_needed.py --trigger-ps $(ECO_HOLD_TRIGGER_PS) tests/cases/eco_needed/clear.json
+
+# The ECO's round decision must fail on a missing mode, a figure that is not a number, a missing corner
+# and a missing router figure, each with its reason, and take the expected decision on the other cases.
+ECO_ROUNDS_CASES := tests/cases/eco_rounds
+ECO_ROUNDS_JUDGE = python3 scripts/eco_rounds.py --margin-ps $(ECO_HOLD_MARGIN_PS) --limit $(ECO_ROUNDS) \
+	--clock-slew-ps $(ECO_CLOCK_SLEW_PS)
+eco-rounds-cases:
+	mkdir -p build/eco_rounds
+	for case in missing_mode not_a_number missing_corner no_route_figure; do \
+		! $(ECO_ROUNDS_JUDGE) $(ECO_ROUNDS_CASES)/$$case/eco_* > build/eco_rounds/$$case.out || \
+			{ echo "eco-rounds-cases: $$case judged"; exit 1; }; \
+	done
+	for case in next raised not_raised broken limit; do \
+		$(ECO_ROUNDS_JUDGE) $(ECO_ROUNDS_CASES)/$$case/eco_* > build/eco_rounds/$$case.out || \
+			{ echo "eco-rounds-cases: $$case not judged"; exit 1; }; \
+	done
+	for case in missing_mode not_a_number missing_corner no_route_figure next raised not_raised broken limit; do \
+		grep -q "^$$case: " $(ECO_ROUNDS_CASES)/expected.txt || { echo "no expected message for $$case"; exit 1; }; \
+		grep "^$$case: " $(ECO_ROUNDS_CASES)/expected.txt | \
+		while read -r line; do \
+			grep -qF -- "$${line#$$case: }" build/eco_rounds/$$case.out || { echo "not reported: $$line"; exit 1; }; \
+		done || exit 1; \
+	done

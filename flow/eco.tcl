@@ -1,7 +1,7 @@
-# ECO on the routed database, up to the placed and globally routed result (flow/eco_route.tcl routes it)
-# Environment: ECO_SOURCE (the routed flow's results folder), RESULTS_DIR (this variant's), ECO_HOLD_MARGIN_PS
-# and, where they exist, ECO_ROUTING_REPORT and ECO_SIGNOFF_REPORT (sign-off's routing report and report.json
-# on the source).
+# ECO edits on the routed database, up to their global route (flow/eco_hold.tcl repairs hold on it)
+# Environment: ECO_SOURCE (the routed flow's results folder), RESULTS_DIR (this round's),
+# ECO_CLOCK_SLEW_PS and, where they exist, ECO_ROUTING_REPORT and ECO_SIGNOFF_REPORT (sign-off's routing
+# report and report.json on the source).
 
 source $::env(SCRIPTS_DIR)/util.tcl
 
@@ -13,19 +13,84 @@ foreach {corner libraries} {ss WC_NLDM_LIB_FILES tt TC_NLDM_LIB_FILES ff BC_NLDM
   }
 }
 read_db $::env(ECO_SOURCE)/6_final.odb
-set ::clock_tree_built 1
-read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
-set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 foreach corner {ss tt ff} {
   read_spef -corner $corner $::env(ECO_SOURCE)/6_final.spef
 }
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/constraints/func.sdc
+set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 utl::info FLW 940 [format "before: setup %.1f ps, hold %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Slow clock edges at flops and macros
+# A leaf buffer that stands far from its sinks drives their whole wire (r15 read up to 80 ps at TT at the
+# far end). Such a leaf is moved to the centre of its sinks, so that the long wire sits on the net above
+# it, which carries one load. Only a leaf with a sink over a limit moves: the specification's clock slew
+# at TT, or a clock-path limit of the constraints, which report_check_types applies at each corner. In
+# r23e a leaf at 49.7 ps moved, and the net above it then missed hold by 0.83 ps after its new route.
+proc slew_checks {scene} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -scenes $scene -max_count 1000000 -no_line_splits
+  set text [sta::redirect_string_end]
+  set checks [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> pin limit slew slack]} {
+      dict set checks [string map {\\ {}} $pin] [list $slew $limit $slack]
+    }
+  }
+  return $checks
+}
+
+set clock_sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set clock_sinks [string map {\\ {}} [get_full_name $pin]] 1
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isClocked]} {
+        dict set clock_sinks [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName] 1
+      }
+    }
+  }
+}
+set clock_slew_limit $::env(ECO_CLOCK_SLEW_PS)
+set leaves [dict create]
+set worst {ss 0 tt 0 ff 0}
+foreach scene {ss tt ff} {
+  dict for {name check} [slew_checks $scene] {
+    if {![dict exists $clock_sinks $name]} {
+      continue
+    }
+    lassign $check slew limit slack
+    dict set worst $scene [expr {max($slew, [dict get $worst $scene])}]
+    if {$slack < 0} {
+      set reason [format "%s at %.1f ps at %s, over its limit of %.1f ps" $name $slew [string toupper $scene] $limit]
+    } elseif {$scene eq "tt" && $slew > $clock_slew_limit} {
+      set reason [format "%s at %.1f ps at TT, over the specification's %.1f ps" $name $slew $clock_slew_limit]
+    } else {
+      continue
+    }
+    set inst [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
+    if {$inst eq "NULL" || [$inst findITerm [file tail $name]] eq "NULL"} {
+      utl::error FLW 1101 "clock pin $name of the slew report not found"
+    }
+    foreach driver [[[$inst findITerm [file tail $name]] getNet] getITerms] {
+      set leaf [$driver getInst]
+      if {[$driver isOutputSignal] && [string match "BUF*" [[$leaf getMaster] getName]] &&
+          ![dict exists $leaves [$leaf getName]]} {
+        dict set leaves [$leaf getName] $reason
+      }
+    }
+  }
+}
+utl::info FLW 1102 [format "clock pins of registers and macros: slew up to %.1f / %.1f / %.1f ps at SS / TT / FF" \
+  [dict get $worst ss] [dict get $worst tt] [dict get $worst ff]]
 
 # what each net connects and where each cell stands now, to find what the edits touch
 set before [dict create]
@@ -101,25 +166,10 @@ foreach inst [$block getInsts] {
   utl::info FLW 941 "[$net getName]: [llength $moving] of [llength $sinks] sinks moved to [$twin getName]"
 }
 
-# Slow clock edges at flops
-# A leaf buffer that stands far from its flops drives their whole wire, and r15 read up to 80 ps at TT
-# at the far end (60 ps allowed). Such a leaf is moved to the centre of its sinks, so that the long
-# wire sits on the net above it, which carries one load.
-set slew_target 50.0
-set leaves [dict create]
-foreach clock_pin [all_registers -clock_pins] {
-  if {[get_property $clock_pin slew_max] <= $slew_target} {
-    continue
-  }
-  set net [[sta::sta_to_db_pin $clock_pin] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [string match "clkbuf_*" [[$iterm getInst] getName]]} {
-      dict set leaves [[$iterm getInst] getName] [$iterm getInst]
-    }
-  }
-}
+# The leaves found above move now, after the twins are made.
 set moved {}
-dict for {name leaf} $leaves {
+dict for {name reason} $leaves {
+  set leaf [$block findInst $name]
   set sum_x 0
   set sum_y 0
   set sinks 0
@@ -137,8 +187,8 @@ dict for {name leaf} $leaves {
   $leaf setLocation $target_x $target_y
   $leaf setPlacementStatus PLACED
   lappend moved $leaf
-  utl::info FLW 946 [format "%s: moved %.1f um to the centre of its %d sinks" $name \
-    [expr {(abs($target_x - $x) + abs($target_y - $y)) / double($dbu)}] $sinks]
+  utl::info FLW 946 [format "%s: moved %.1f um to the centre of its %d sinks, for %s" $name \
+    [expr {(abs($target_x - $x) + abs($target_y - $y)) / double($dbu)}] $sinks $reason]
 }
 
 # Port registers clocked early
@@ -255,50 +305,6 @@ for {set step 0} {$step < 3} {incr step} {
   }
 }
 utl::info FLW 984 "[llength $resized] drivers resized for slew, [llength [slew_violators]] pins still over the limit"
-
-# The final report's extraction without the nets of moved and new clock buffers, which keep the
-# placement estimate. Read with their old wires, a moved leaf kept its old arrival, and r16 missed 11
-# hold endpoints behind two moved leaves by up to 6.8 ps at FF.
-set stale [dict create]
-foreach inst [concat $moved $delay_buffers] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-      dict set stale [string map {\\ {}} [[$iterm getNet] getName]] 1
-    }
-  }
-}
-set spef $::env(RESULTS_DIR)/6_0_eco_source.spef
-set source [open $::env(ECO_SOURCE)/6_final.spef]
-set copy [open $spef w]
-set indices [dict create]
-set skip 0
-while {[gets $source line] >= 0} {
-  if {$skip} {
-    set skip [expr {![string match {[*]END*} $line]}]
-    continue
-  }
-  if {[regexp {^[*]D_NET (\S+)} $line -> index] && [dict exists $indices $index]} {
-    set skip 1
-    continue
-  }
-  if {[regexp {^([*][0-9]+) (\S+)$} $line -> index name] && [dict exists $stale [string map {\\ {}} $name]]} {
-    dict set indices $index 1
-  }
-  puts $copy $line
-}
-close $source
-close $copy
-utl::info FLW 961 "[dict size $indices] of [dict size $stale] nets on moved and new clock buffers taken out of the extraction"
-
-# Setup and hold, to the hold margin derived in the specification, section Clock tree
-estimate_parasitics -placement
-foreach corner {ss tt ff} {
-  read_spef -corner $corner $spef
-}
-repair_timing -setup -max_buffer_percent 1 -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN_PS) -max_buffer_percent 5 -verbose
-utl::info FLW 956 [format "after repair: setup %.1f ps, hold %.1f ps" \
-  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # Only new and moved cells are legalized. The others are locked, so that the placer does not shift
 # them under wires that stay.

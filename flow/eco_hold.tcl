@@ -1,4 +1,5 @@
 # Hold repair of the ECO in one mode, in a session of its own, on the database that flow/eco.tcl placed
+# or, from the second round on, on the last round's layout
 # The make target runs capture, shift and func in that order. A session holds one mode because the port
 # budgets are set with reference pins, which OpenSTA cannot unset.
 
@@ -12,48 +13,107 @@ foreach {corner libraries} {ss WC_NLDM_LIB_FILES tt TC_NLDM_LIB_FILES ff BC_NLDM
     read_liberty -corner $corner $library
   }
 }
-read_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
+read_db $::env(ECO_HOLD_DATABASE)
 set block [ord::get_db_block]
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Extraction of the routed source, without the nets that have lost their wires
-# Those are the nets that this ECO routes again, new ones included, and they take the placement estimate.
-set unrouted [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL"} {
-    dict set unrouted [string map {\\ {}} [$net getName]] 1
+# Fillers and decaps of a routed round make room for the hold buffers.
+remove_fillers
+foreach inst [$block getInsts] {
+  if {[string match "DECAP*" [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
   }
 }
-set spef $::env(RESULTS_DIR)/6_0_eco_hold_$mode.spef
-set source [open $::env(ECO_SOURCE)/6_final.spef]
-set copy [open $spef w]
-set indices [dict create]
-set skip 0
-while {[gets $source line] >= 0} {
-  if {$skip} {
-    set skip [expr {![string match {[*]END*} $line]}]
-    continue
-  }
-  if {[regexp {^[*]D_NET (\S+)} $line -> index] && [dict exists $indices $index]} {
-    set skip 1
-    continue
-  }
-  if {[regexp {^([*][0-9]+) (\S+)$} $line -> index name] && [dict exists $unrouted [string map {\\ {}} $name]]} {
-    dict set indices $index 1
-  }
-  puts $copy $line
-}
-close $source
-close $copy
-estimate_parasitics -placement
-foreach corner {ss tt ff} {
-  read_spef -corner $corner $spef
-}
-file delete $spef
 
-# The port budgets' reference register is picked when the constraints are read, so they come after the
-# extraction, as in sign-off.
+# The mode's clocks and case analysis alone
+# The estimate gives clock nets the clock wire only once the clocks exist. The port budgets come later,
+# on the extraction, because their reference register is picked when they are read.
+set constraints [open $::env(PROJECT_ROOT)/constraints/$mode.sdc]
+foreach line [split [read $constraints] "\n"] {
+  if {[regexp {^\s*(create_clock|create_generated_clock|set_case_analysis)\s} $line]} {
+    eval $line
+  }
+}
+close $constraints
+set_propagated_clock [all_clocks]
+
+# Global route of the nets without a wire
+# These are the nets that the ECO routes again, new ones included. A reconnection marks each one for the
+# incremental route, which takes the routed wires as blockages.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(PROJECT_ROOT)/flow/grt_pre.tcl
+global_route -start_incremental
+set unrouted [dict create]
+set global_routes 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+    continue
+  }
+  set pins [expr {[$net getITermCount] + [$net getBTermCount]}]
+  dict set unrouted [string map {\\ {}} [$net getName]] $pins
+  if {$pins > 1 && [$net getITermCount] > 0} {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+    incr global_routes
+  }
+}
+global_route -end_incremental
+
+# Parasitics: the extraction of the source, and the global route for the nets without a wire
+# OpenSTA drops every estimate when a SPEF is read, so the estimate of those nets is written as SPEF and
+# spliced into the extraction in their place. The resizer then estimates what it changes from the
+# incremental global route.
+set estimate $::env(RESULTS_DIR)/6_0_eco_estimate_$mode.spef
+estimate_parasitics -global_routing -spef_file $estimate
+set estimates {}
+foreach corner {ss tt ff} {
+  lappend estimates [file rootname $estimate]_$corner.spef
+}
+foreach other [lrange $estimates 1 end] {
+  if {[catch {exec cmp -s [lindex $estimates 0] $other}]} {
+    utl::error FLW 1103 "the global-route estimate differs between corners ($other), one SPEF cannot serve all"
+  }
+}
+set nets $::env(RESULTS_DIR)/6_0_eco_unrouted_$mode.txt
+set list [open $nets w]
+dict for {name pins} $unrouted {
+  puts $list "$name $pins"
+}
+close $list
+set spef $::env(RESULTS_DIR)/6_0_eco_hold_$mode.spef
+utl::info FLW 1104 [exec python3 $::env(PROJECT_ROOT)/flow/eco_spef.py --extraction $::env(ECO_SOURCE)/6_final.spef \
+  --estimate [lindex $estimates 0] --nets $nets --out $spef]
+read_spef $spef
+file delete {*}$estimates $spef
+
+# One net of each kind, to show which parasitics it carries
+proc wire_cap {name} {
+  sta::redirect_string_begin
+  report_net -scene tt $name
+  set text [sta::redirect_string_end]
+  if {![regexp {Wire capacitance: ([-0-9.]+)} $text -> cap]} {
+    utl::error FLW 1105 "no wire capacitance reported for net $name"
+  }
+  return $cap
+}
+set shown [dict create]
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || [$net getITermCount] + [$net getBTermCount] < 2 || [string first "\\" $name] >= 0} {
+    continue
+  }
+  set kind [list [expr {[$net getSigType] eq "CLOCK" ? "clock" : "signal"}] \
+    [expr {[$net getWire] eq "NULL" ? "global route" : "extraction"}]]
+  if {$kind ni {{clock {global route}} {clock extraction} {signal {global route}}} || [dict exists $shown $kind]} {
+    continue
+  }
+  dict set shown $kind $name
+  utl::info FLW 1106 [format "%s net %s on its %s: %s fF of wire at TT" [lindex $kind 0] $name [lindex $kind 1] \
+    [wire_cap $name]]
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_ROOT)/constraints/$mode.sdc
 set_propagated_clock [all_clocks]
@@ -76,8 +136,9 @@ proc eco_hold_buffers {block} {
   }
   return $count
 }
+set hold_buffers [eco_hold_buffers $block]
 utl::info FLW 985 "eco $mode before repair: hold [eco_worst min] ps, setup [eco_worst max] ps (SS / TT / FF),\
-  [eco_hold_buffers $block] hold buffers, [dict size $unrouted] nets on the placement estimate"
+  $hold_buffers hold buffers, $global_routes nets on their global route"
 
 # what each net connects and where each cell stands now
 set before [dict create]
@@ -93,15 +154,22 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-source $::env(PROJECT_ROOT)/flow/grt_pre.tcl
-global_route -start_incremental
-
+# Repair, with the global route kept up to date for every net it changes
 # Func comes last and repairs setup too, since the test modes' buffers sit on its paths as well.
+global_route -start_incremental
 if {$mode eq "func"} {
   repair_timing -setup -max_buffer_percent 1 -verbose
 }
 repair_timing -hold -hold_margin $margin -max_buffer_percent 5 -verbose
+set resized 0
+foreach inst [$block getInsts] {
+  if {[dict exists $placed [$inst getName]] &&
+      [lindex [dict get $placed [$inst getName]] 2] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+utl::info FLW 986 "eco $mode after repair: hold [eco_worst min] ps, setup [eco_worst max] ps (SS / TT / FF),\
+  [expr {[eco_hold_buffers $block] - $hold_buffers}] hold buffers added, $resized cells resized"
 
 # Only new cells are legalized, as in flow/eco.tcl.
 set locked {}
@@ -146,14 +214,18 @@ foreach net [$block getNets] {
     dict set reroute [$net getName] $net
   }
 }
+set wired 0
 dict for {name net} $reroute {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  if {[dict exists $before $name] && ![dict exists $unrouted [string map {\\ {}} $name]]} {
+    incr wired
+  }
 }
 global_route -end_incremental
 
-utl::info FLW 986 "eco $mode after repair: hold [eco_worst min] ps, setup [eco_worst max] ps (SS / TT / FF),\
-  [eco_hold_buffers $block] hold buffers, [dict size $reroute] nets to route again"
+utl::info FLW 1107 [format "eco %s: %d hold buffers added, %d cells resized, %d nets to route again (%d of them\
+  routed before)" $mode [expr {[eco_hold_buffers $block] - $hold_buffers}] $resized [dict size $reroute] $wired]
 write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 utl::info FLW 987 "eco $mode written"

@@ -59,11 +59,13 @@ route: cts
 final: route
 	$(ORFS) finish
 
-# ECO on the routed database as a variant of its own: the edits and global route (flow/eco.tcl), hold in
-# capture, shift and func on the extraction, a session each (flow/eco_hold.tcl), the detailed route
-# (flow/eco_route.tcl), then the final report and GDS of that variant. Sign-off's routing
-# report and report.json on the source name nets to route again and early port registers, where they
-# exist. The run target does not return the script's status, so the logs are read.
+# ECO on the routed database, in rounds. Round 1 makes the edits and their global route (flow/eco.tcl),
+# repairs hold in capture, shift and func on the extraction, a session each (flow/eco_hold.tcl), routes
+# (flow/eco_route.tcl) and writes its final report. Each round is then timed in every mode on its own
+# extraction (flow/eco_time.tcl), and scripts/eco_rounds.py decides from those figures whether another
+# round repairs the last one's layout. The round it judges best goes on as the eco variant, with its GDS.
+# Sign-off's routing report and report.json on the source name nets to route again and early port
+# registers, where they exist. The run target does not return the script's status, so the logs are read.
 # A route that stops with DRT-1231 is run again with the named pins' nets torn up as well, and the last
 # attempt routes every net again from its guide.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/tenon_cwf/eco
@@ -71,41 +73,94 @@ ECO_LOGS = $(FLOW_WORK)/logs/asap7/tenon_cwf/eco
 ECO_ROUTING_REPORT ?= $(FLOW_ROOT)/build/signoff/tenon_cwf/routing/violations.txt
 ECO_SIGNOFF_REPORT ?= $(FLOW_ROOT)/build/signoff/tenon_cwf/report.json
 ECO_ROUTE_ATTEMPTS ?= 3
+ECO_ROUNDS ?= 3
 # hold margins of the specification, section Clock tree: sign-off's slack under which make signoff takes
 # the ECO, and the ECO's own repair margin
 ECO_HOLD_TRIGGER_PS ?= 5
 ECO_HOLD_MARGIN_PS ?= 8
+# clock slew at TT at register and macro clock pins, from the specification, section Clock tree
+ECO_CLOCK_SLEW_PS ?= 60
 ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
-	WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=eco NUM_CORES=$(NUM_CORES) \
+	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ECO_SOURCE ?= $(FLOW_RESULTS)
+ECO_ROUND_RESULTS = $(FLOW_WORK)/results/asap7/tenon_cwf/eco_
+ECO_ROUND_LOGS = $(FLOW_WORK)/logs/asap7/tenon_cwf/eco_
 
 eco: final
-	if [ ! -e $(ECO_RESULTS)/6_final.gds ] || [ $(FLOW_RESULTS)/6_final.odb -nt $(ECO_RESULTS)/6_final.gds ]; then \
-		mkdir -p $(ECO_RESULTS) $(ECO_LOGS) && \
-		rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/eco_access_pins.txt $(ECO_LOGS)/6_1_eco_route_*.log && \
-		ECO_SOURCE=$(FLOW_RESULTS) ECO_ROUTING_REPORT=$(ECO_ROUTING_REPORT) ECO_SIGNOFF_REPORT=$(ECO_SIGNOFF_REPORT) \
-			ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) $(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
-		grep -q "FLW-0957" $(ECO_LOGS)/6_0_eco.log || exit 1; \
+	if [ ! -e $(ECO_RESULTS)/6_final.gds ] || [ $(ECO_SOURCE)/6_final.odb -nt $(ECO_RESULTS)/6_final.gds ]; then \
+		$(MAKE) --no-print-directory eco-rounds; \
+	fi
+
+.PHONY: eco-rounds
+eco-rounds:
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_ROUND_RESULTS)[0-9]* $(ECO_ROUND_LOGS)[0-9]*
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	step() { \
+		start=$$(date +%s); "$$@"; status=$$?; \
+		echo "eco round $$round: $$name took $$(( $$(date +%s) - start )) s" >> $(ECO_LOGS)/eco_rounds.log; \
+		return $$status; \
+	}; \
+	round=1; source=$(ECO_SOURCE); folders=""; \
+	while :; do \
+		results=$(ECO_ROUND_RESULTS)$$round; logs=$(ECO_ROUND_LOGS)$$round; variant=eco_$$round; \
+		mkdir -p $$results $$logs; \
+		database=$$source/6_final.odb; \
+		if [ $$round -eq 1 ]; then \
+			name=edits; step env ECO_SOURCE=$$source ECO_ROUTING_REPORT=$(ECO_ROUTING_REPORT) \
+				ECO_SIGNOFF_REPORT=$(ECO_SIGNOFF_REPORT) ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) \
+				$(ORFS_ECO) FLOW_VARIANT=$$variant run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco; \
+			grep -q "FLW-0957" $$logs/6_0_eco.log || exit 1; \
+			database=$$results/6_0_eco_placed.odb; \
+		fi; \
 		for mode in capture shift func; do \
-			ECO_SOURCE=$(FLOW_RESULTS) ECO_HOLD_MODE=$$mode ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
-				$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco_hold_$$mode; \
-			grep -q "FLW-0987" $(ECO_LOGS)/6_0_eco_hold_$$mode.log || exit 1; \
+			name="hold $$mode"; step env ECO_SOURCE=$$source ECO_HOLD_DATABASE=$$database ECO_HOLD_MODE=$$mode \
+				ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
+				$(ORFS_ECO) FLOW_VARIANT=$$variant run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_hold.tcl \
+				RUN_LOG_NAME_STEM=6_0_eco_hold_$$mode; \
+			grep -q "FLW-0987" $$logs/6_0_eco_hold_$$mode.log || exit 1; \
+			database=$$results/6_0_eco_placed.odb; \
 		done; \
 		for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
-			ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ECO_ACCESS_PINS=$(ECO_RESULTS)/eco_access_pins.txt \
-				$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=6_1_eco_route_$$attempt; \
-			grep -q "FLW-0943" $(ECO_LOGS)/6_1_eco_route_$$attempt.log && break; \
-			grep -q "DRT-1231" $(ECO_LOGS)/6_1_eco_route_$$attempt.log || exit 1; \
-			sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_LOGS)/6_1_eco_route_$$attempt.log \
-				>> $(ECO_RESULTS)/eco_access_pins.txt; \
+			name="route attempt $$attempt"; step env ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \
+				ECO_ACCESS_PINS=$$results/eco_access_pins.txt \
+				$(ORFS_ECO) FLOW_VARIANT=$$variant run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl \
+				RUN_LOG_NAME_STEM=6_1_eco_route_$$attempt; \
+			grep -q "FLW-0943" $$logs/6_1_eco_route_$$attempt.log && break; \
+			grep -q "DRT-1231" $$logs/6_1_eco_route_$$attempt.log || exit 1; \
+			sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$logs/6_1_eco_route_$$attempt.log \
+				>> $$results/eco_access_pins.txt; \
 		done; \
-		[ -e $(ECO_RESULTS)/6_1_fill.odb ] && \
-		cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc && \
-		cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
-		cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/tenon_cwf.pin_order $(FLOW_RESULTS)/tenon_cwf.scan_chains $(ECO_RESULTS)/ && \
-		$(ORFS_ECO) do-6_report do-6_final.sdc do-gds || exit 1; \
-	fi
+		[ -e $$results/6_1_fill.odb ] || exit 1; \
+		cp $(FLOW_RESULTS)/5_route.sdc $$results/5_route.sdc && \
+		cp $(FLOW_RESULTS)/5_route.sdc $$results/6_1_fill.sdc && \
+		cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/tenon_cwf.pin_order $(FLOW_RESULTS)/tenon_cwf.scan_chains $$results/ && \
+		name="final report"; step $(ORFS_ECO) FLOW_VARIANT=$$variant do-6_report do-6_final.sdc || exit 1; \
+		for mode in func shift capture; do \
+			name="timing $$mode"; step env ECO_TIME_MODE=$$mode \
+				$(ORFS_ECO) FLOW_VARIANT=$$variant run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_time.tcl \
+				RUN_LOG_NAME_STEM=6_2_eco_time_$$mode; \
+			grep -q "FLW-1110" $$logs/6_2_eco_time_$$mode.log || exit 1; \
+		done; \
+		grep -h "FLW-0946\|FLW-0941\|FLW-0942\|FLW-0948\|FLW-0984\|FLW-1102\|FLW-1104\|FLW-0985\|FLW-0986\|FLW-1106\|FLW-1107\|FLW-0943" \
+			$$logs/6_0_eco*.log $$logs/6_1_eco_route_*.log | sed "s/^/eco round $$round: /" >> $(ECO_LOGS)/eco_rounds.log; \
+		folders="$$folders $$results"; \
+		python3 $(FLOW_ROOT)/scripts/eco_rounds.py --margin-ps $(ECO_HOLD_MARGIN_PS) --limit $(ECO_ROUNDS) \
+			--clock-slew-ps $(ECO_CLOCK_SLEW_PS) $$folders > $(ECO_LOGS)/eco_rounds_$$round.txt || \
+			{ cat $(ECO_LOGS)/eco_rounds_$$round.txt; exit 1; }; \
+		cat $(ECO_LOGS)/eco_rounds_$$round.txt | tee -a $(ECO_LOGS)/eco_rounds.log; \
+		grep -q "^eco rounds: next" $(ECO_LOGS)/eco_rounds_$$round.txt || break; \
+		source=$$results; round=$$((round + 1)); \
+	done; \
+	best=$$(sed -n 's/^eco rounds: best \([0-9]*\):.*/\1/p' $(ECO_LOGS)/eco_rounds_$$round.txt); \
+	[ -n "$$best" ] || exit 1; \
+	(cd $(ECO_ROUND_RESULTS)$$best && cp 6_final.odb 6_final.spef 6_final.def 6_final.v 6_final.sdc 5_route.sdc \
+		6_1_fill.sdc 1_2_yosys.v tenon_cwf.pin_order tenon_cwf.scan_chains eco_route.txt eco_figures_*.txt \
+		$(ECO_RESULTS)/) || exit 1; \
+	echo "eco: round $$best handed on" | tee -a $(ECO_LOGS)/eco_rounds.log; \
+	name=gds; step $(ORFS_ECO) FLOW_VARIANT=eco do-gds || exit 1; \
+	! grep -q "^eco rounds: eco_$$best breaks" $(ECO_LOGS)/eco_rounds_$$round.txt
 
 # Views for chip integration: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each
 # mode, the pass-through pin order and the scan chains, then the views' cross-check. The SPEF is the final report's, since
