@@ -63,8 +63,9 @@ global_route -end_incremental
 
 # Parasitics: the extraction of the source, and the global route for the nets without a wire
 # OpenSTA drops every estimate when a SPEF is read, so the estimate of those nets is written as SPEF and
-# spliced into the extraction in their place. The resizer then estimates what it changes from the
-# incremental global route.
+# spliced into the extraction in their place. Each corner reads the result on its own: read once for all
+# three, one routed layout read 6.97 ps of hold at FF where sign-off's way reads 3.92 ps. The resizer then
+# estimates what it changes from the incremental global route.
 set estimate $::env(RESULTS_DIR)/6_0_eco_estimate_$mode.spef
 estimate_parasitics -global_routing -spef_file $estimate
 set estimates {}
@@ -85,7 +86,9 @@ close $list
 set spef $::env(RESULTS_DIR)/6_0_eco_hold_$mode.spef
 utl::info FLW 1104 [exec python3 $::env(PROJECT_ROOT)/flow/eco_spef.py --extraction $::env(ECO_SOURCE)/6_final.spef \
   --estimate [lindex $estimates 0] --nets $nets --out $spef]
-read_spef $spef
+foreach corner {ss tt ff} {
+  read_spef -corner $corner $spef
+}
 file delete {*}$estimates $spef
 
 # One net of each kind, to show which parasitics it carries
