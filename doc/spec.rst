@@ -769,17 +769,27 @@ ps is what we keep for the difference between this extraction and the one the ch
 and for flat timing at the chip's top level, where hold inside a block reads 4 to 6 ps worse than in the
 block alone (the sign-off command's closing notes, section asap7).
 
-The ECO repairs hold in capture, shift and func, a session each and func last (``flow/eco_hold.tcl``), on
-the final report's extraction with the ECO's new and rerouted nets on the placement estimate, to a margin of
-8 ps. That is the trigger and 3 ps for the difference between the ECO's timing and sign-off's: on r17's
-layout a session set up as the ECO's read sign-off's worst hold exactly in func, and up to 2.9 ps more on
-port inputs in capture (run record r20). Each session reads the constraints after the extraction, because
-the port budgets' reference register is picked when they are read, and sign-off picks it on the
-extraction. Sign-off times shift with clock-gate models whose clock arc stays on when scan_en is held at 1,
-and its shift figures equal capture's. With the kit's models the shift session sees only the scan paths,
-so the capture session is the one that covers the flops behind clock gates in shift. A clock net that loses its wire because
-the ECO moved a leaf buffer is timed on the placement estimate as well, which reads it faster than it routes,
-and in run r23e that left one flop on the moved leaf's twin 0.83 ps short of hold at FF (run record r23).
+The ECO repairs hold in capture, shift and func, a session each and func last (``flow/eco_hold.tcl``), to
+a margin of 8 ps. That is the trigger and 3 ps for the difference between the ECO's timing and sign-off's: on
+r17's layout a session set up as the ECO's read sign-off's worst hold exactly in func, and up to 2.9 ps more
+on port inputs in capture (run record r20). Each session defines the mode's clocks first, so that clock nets
+take the clock wire, then routes every net without a wire (the ECO's new and rerouted nets) globally, and
+times those nets on that route and all others on the final report's extraction, read for each corner on its
+own as sign-off reads it. The resizer estimates each net that it changes from the incremental global route.
+The rest of the constraints come after the extraction, because the port budgets' reference register is
+picked when they are read, and sign-off picks it on the extraction. Until run r23e the rerouted nets carried
+no wire at all in these sessions, because reading an extraction drops every estimate made before it, and a
+flop on the twin of a moved leaf missed hold by 0.83 ps at FF after the route (run records r23 and r26).
+Sign-off times shift with clock-gate models whose clock arc stays on when scan_en is held at 1, and its
+shift figures equal capture's. With the kit's models the shift session sees only the scan paths, so the
+capture session is the one that covers the flops behind clock gates in shift.
+
+The ECO runs in rounds. Each round is timed in every mode at SS, TT and FF on its own extraction
+(``flow/eco_time.tcl``), and another round repairs that layout while hold is under 8 ps anywhere, up to three
+rounds, as long as each round raises the worst hold and breaks no other figure (setup, slew, the clock
+transition, router markers). The round with the best figures goes on to sign-off (``scripts/eco_rounds.py``).
+A leaf buffer is moved only for a sink over sign-off's clock slew of 60 ps at TT or over the constraints'
+clock transition (section Clock transition).
 
 The resizer's log counts fewer hold buffers than it places, because its count restarts whenever it takes
 buffers back. We count them in the database (instances named ``hold`` and a number): r16 has 7,486, where
