@@ -9,7 +9,7 @@ R11 to R13 from a second review of the plan, which worked cases through it by re
 while the interfaces between the units were fixed. All of these were settled in the specification before the
 RTL was written. R15 was found later by a simulation and fixed in the specification and the RTL. R16 to R21 were found in
 the layout runs and fixed in the flow. R22 to R26 came from a reading of the plan for release 1.1 against the
-flow scripts and the run records.
+flow scripts and the run records, and R27 to R33 from a reading of the plan for its second round and from run r23e.
 
 Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwise.
 
@@ -266,3 +266,68 @@ Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwis
        last, each reading the constraints after the extraction as sign-off does.
      - run r20 (the three sessions on r17's layout: hold +8.31 ps in every mode at FF) and run r23e (after
        the ECO, one endpoint still misses hold, the one of row R24)
+   * - R27
+     - Found in the reading of the plan for release 1.1's second round. ``signoff/pending`` lists hold at FF in
+       func, shift and capture from run r23e. If the ECO closes hold, sign-off fails each row under which
+       nothing fails, so a clean release run ends in SIGNOFF FAIL.
+     - high
+     - Rows that the ECO's trial on r23's layout shows closed come out before the release run, and go back
+       with their new figure only if that run misses.
+     - run r26 (the ECO alone on r23's routed layout, then sign-off on its layout)
+   * - R28
+     - The ECO timed the nets that it moved or rerouted on the placement estimate, read before the
+       constraints named the clocks, and then read the extraction, which drops every estimate: those nets
+       carried no wire at all. In r23e the func session read -15.81 ps before its repair and +8.01 ps after it
+       with no cell changed, and one flop missed hold by 0.83 ps at FF behind a moved leaf's clock net.
+       Nothing timed the layout that the ECO routed before sign-off did.
+     - high
+     - Each ECO session defines the mode's clocks first, routes every net without a wire globally, times those
+       nets on that route and the rest on the extraction, read for each corner on its own, and reads the port
+       budgets after it. A leaf moves only for a pin over a clock slew limit that sign-off or the
+       specification holds. After its route the ECO times its own extraction in every mode and corner
+       (*Tenon-CWF specification*, section Clock tree, Hold margins).
+     - run r26
+   * - R29
+     - An ECO that loops until hold is met hands on its last round, although each round reroutes nets beside
+       the ones it touches and may break setup (+19.3 ps at SS in r23e) or slew (320.0 of 320 ps).
+     - medium
+     - Each round is judged on hold, setup, slew, the clock transition and the router's markers; the loop stops
+       when a round does not raise the worst hold or breaks another figure, and hands on the best round
+       (``scripts/eco_rounds.py``).
+     - ``make eco-rounds-cases`` in CI (bad figure files fail, five decisions taken as expected) and run r26
+   * - R30
+     - Release 1.1 needs clock power under 10.70 mW (r23e: 10.60 mW), but no trial of the clock tree measured
+       clock power, so a tree that spends the headroom would first show it in the release run.
+     - medium
+     - Every tree trial reports the clock network's power at TT and the clock cells added against r23's tree
+       stage; a tree that spends more than about half the headroom there is rejected.
+     - trials of run records r24 and r27
+   * - R31
+     - Nothing bounded the clock transition inside the tree: the constraints set no clock-path limit, and
+       sign-off reads the registers' and macros' clock pins only. On r23's layout the clock pin of bank pair 3's
+       request gate read 250 ps at SS and 251 ps at TT, on a net of 142 um, and the macros behind it clocked
+       15 ps early at SS and 13 ps late at FF. A limit per corner cannot be set, because
+       ``set_max_transition`` takes no corner and every stage loads SS, TT and FF together.
+     - medium
+     - One clock transition of 60 ps at every clock-network pin, derived at SS (*Tenon-CWF specification*,
+       section Clock tree, Clock transition), set in the constraints of every mode, repaired by the tree stage
+       and judged by ``make own-clocks`` at SS, TT and FF in every mode. Sign-off's electrical check does not
+       judge the constraints' clock-path limit, so our clock script holds it.
+     - trial k4 of run record r24 (59.4 ps at the slowest pin at SS), ``make own-clocks-slew-tiny``, and run r27
+   * - R32
+     - The gated branches were balanced to a window, not to a target: a gate was raised one tree level (about
+       35 ps at SS) when its flops landed more than 20 ps late and delayed when more than 10 ps early, so the
+       rule alone allowed 30 ps between gates (r23's tree stage: 16.6 ps early to 19.0 ps late).
+     - medium
+     - Each gate is brought to the ungated flops' mean by the drive of its leaves, a tap on the gates' own
+       tree and delay buffers of two sizes, with no raise onto upper nets (section Clock tree, Gated
+       branches).
+     - run record r27 (the tree stage and the routed layout with and without the change)
+   * - R33
+     - The repairs worked to the Liberty slew limit itself, and r23's worst data slew at SS was 320.0 ps
+       against 320 ps at sign-off, with nothing kept for the chip's own extraction.
+     - medium
+     - Sign-off's worst slew must stay 5 ps inside the limit, the repairs at the tree stage, global route and in
+       the ECO work 12% inside it, and ``make signoff`` takes the ECO when sign-off's worst slew is within 5 ps
+       of its limit (section Slew margin).
+     - run record r25 (estimate errors, trials to global route), ``make eco-needed-cases``, and run r27
