@@ -557,37 +557,11 @@ flops through a tree five levels deep, and the builder held every other branch b
 match it. The 82 gates became 283 in trial c1 on r15's placement, and 150 in run r16, whose output
 formatter is placed compactly.
 
-The builder balances the gates' tree against the flops' tree as a whole and not gate by gate (r15 trial
-b0: gated branches from -105 to +32 ps around the ungated mean), so after the build each gate is brought
-to the ungated flops' mean arrival at SS on its own. The aim is a window of 5 ps before the mean to 0.5 ps
-after it, and a gate may land early but should not land late. A tree level is about 35 ps at SS and a
-delay buffer 18 to 25 ps, so neither alone can reach that window, and three finer steps are used, in this
-order:
-
-* A late gate gets smaller leaf buffers below it. The gate then drives less input capacitance, and its
-  flops come earlier with hardly any change in their clock slew. On r23's tree, BUFx16f leaves in place of
-  BUFx24 move a gate's flops 4 ps earlier, BUFx12f 6 to 7 ps and BUFx6f up to 10 ps.
-* A gate that is still late by more than 2 ps gets its full-size leaves back and is tapped on another net
-  of the gates' tree, one that drives only clock gates, lies within 30 um and has edges under 40 ps. We
-  take the net at which its flops are predicted to land closest to the mean without being late. The
-  prediction is the net's arrival at its pin nearest the gate, plus about 1 ps for each 10 um of wire,
-  plus the gate's own delay to its flops. A net takes at most one more gate.
-* A gate that is early by more than 5 ps gets a mix of at most four BUFx2 and four BUFx6f ahead of its
-  clock input. Their delays (25 and 18 ps at SS on r23's tree) are measured on the earliest gate. The mix
-  is the one with the fewest buffers that lands from 5 ps early to 8 ps late, and the leaves then take up
-  any lateness.
-
-On r23's placed database, with the builder's tree as r23 built it and this step alone, 87 of the 152
-gates and clones land in the window at SS, and the gated flops' mean comes to 1.6 ps after the ungated
-mean, against 28 gates and 6.7 ps with the rules of r23. Nineteen gates stay more than 8 ps late, the
-latest by 24.5 ps (``u_warp_unit.u_target_gate``), because no net of the gates' tree near them is early
-enough and their leaves are already BUFx6f. The smaller leaves also lower the clock power at TT from 11.4
-to 10.5 mW on that database and raise the gated flops' clock slew at SS from 26 to 42 ps.
-
-No gate is raised onto an upper net. Until r23 a gate late by more than 20 ps was moved one level up its
-tree, and the extra pins and wire slowed every branch below those nets. On r23's tree the 19 raises made
-the warp unit's bank 2 entry gates 17 ps later, and the net that took bank pair 3's request gates reached
-215 ps edges at SS, both on r23's tree stage.
+After the build, a gate whose flops land more than 20 ps after the ungated flops' mean arrival is moved one
+level up its tree, up to four times. A gate whose flops land more than 10 ps early gets a chain of BUFx2
+ahead of its clock input, as many as the difference divided by one buffer's delay, measured on the first
+such gate. The builder cannot do either, because it balances the gates' tree against the flops' tree as a
+whole and not gate by gate (r15 trial b0: gated branches from -105 to +32 ps around the ungated mean).
 
 Pass-through input stage
 ------------------------

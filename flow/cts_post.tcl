@@ -248,12 +248,13 @@ if {![info exists ::clock_transition]} {
 }
 repair_clock_slews $::clock_transition
 
-# Gated branches. The tree builder balances the clock gates' tree against the register tree only as a
-# whole, and at r23's tree stage the gated branches landed from 17 ps before to 34 ps after the ungated
-# flops' mean at SS. Each gate is brought to that mean in steps finer than a tree level: smaller leaf
-# buffers below a late gate, another net of the gates' tree for a gate still late, and delay buffers
-# ahead of an early one. No gate is raised onto an upper net any more, because the extra load slows
-# every branch below that net (in r23 the raises made the warp unit's bank 2 entry gates 17 ps later).
+# Gated branches. The tree builder gives the clock gates a tree of their own and balances it against
+# the register tree only coarsely: in r10 the flops behind the configuration sets' gates were clocked
+# 34 ps before the ungated flops, and those behind the bank pairs' request gates 37 ps after them.
+# Moving a gate's input to another tree net was tried and loaded the upper tree nets so much that some
+# branches came 200 ps late. Instead, a gate whose flops land early gets a chain of delay buffers ahead
+# of its clock input, sized from the delay of one buffer measured on the first such gate. A branch that
+# lands late keeps its place.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc branch_arrivals {} {
@@ -279,9 +280,9 @@ proc branch_arrivals {} {
 }
 
 set ::delay_buffers 0
-proc delay_gate {gate count {pin_name CLK} {master_name BUFx2_ASAP7_75t_L}} {
+proc delay_gate {gate count {pin_name CLK}} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
   set clock_input [$gate findITerm $pin_name]
   lassign [$gate getLocation] x y
   for {set k 0} {$k < $count} {incr k} {
@@ -299,248 +300,85 @@ proc delay_gate {gate count {pin_name CLK} {master_name BUFx2_ASAP7_75t_L}} {
   }
 }
 
-proc gate_leaves {gate} {
-  set leaves {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match "BUF*" [[$inst getMaster] getName]]} {
-        continue
-      }
-      set output [[$inst findITerm Y] getNet]
-      if {$output eq "NULL"} {
-        continue
-      }
-      set leaf 0
-      foreach sink [$output getITerms] {
-        if {[$sink isInputSignal] && [[[$sink getInst] getMaster] isSequential]} {
-          set leaf 1
-        }
-      }
-      if {$leaf} {
-        lappend leaves $inst
-      } else {
-        lappend nets $output
-      }
+# A gate whose flops land more than 20 ps late moves one level up its tree, to the input net of the
+# buffer that drives it, where it adds one small pin to a net that already carries that buffer. It may
+# then land early, and the delay chains below take it back. In r14, without this step, the bank pairs'
+# request registers stayed 49 ps late and one of them missed sign-off's port skew.
+set raised 0
+for {set round 0} {$round < 4} {incr round} {
+  lassign [branch_arrivals] ungated gated
+  set target [mean $ungated]
+  set moved 0
+  dict for {gate_name arrivals} $gated {
+    if {[mean $arrivals] - $target <= 20.0} {
+      continue
     }
+    set clock_input [[$block findInst $gate_name] findITerm CLK]
+    set driver [driver_of [$clock_input getNet]]
+    if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
+      continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    $clock_input disconnect
+    $clock_input connect $parent
+    incr moved
   }
-  return $leaves
+  incr raised $moved
+  if {$moved == 0} {
+    break
+  }
+  estimate_parasitics -placement
 }
+utl::info FLW 955 "$raised moves of late clock gates one level up their tree"
 
-# Smaller leaves below a late gate. They load the gate less, so BUFx12f leaves in place of BUFx24 move
-# its flops 4 to 7 ps earlier with the same clock slew at SS, and BUFx6f leaves up to 10 ps.
-set ::resized 0
-proc trim_leaves {} {
-  set sizes {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
-  set block [ord::get_db_block]
-  for {set round 0} {$round < 3} {incr round} {
-    lassign [branch_arrivals] ungated gated
-    set target [mean $ungated]
-    set changed 0
-    dict for {gate_name arrivals} $gated {
-      if {[mean $arrivals] - $target <= 0.5} {
-        continue
-      }
-      foreach leaf [gate_leaves [$block findInst $gate_name]] {
-        set size [lsearch -exact $sizes [[$leaf getMaster] getName]]
-        if {$size >= 0 && $size < [llength $sizes] - 1} {
-          $leaf swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
-          incr changed
-        }
-      }
-    }
-    incr ::resized $changed
-    if {$changed == 0} {
-      break
-    }
-    estimate_parasitics -placement
-  }
-}
-trim_leaves
-
-# Another tap for a gate still late by more than 2 ps, on a net of the gates' tree that drives clock
-# gates: the one at which its flops, with full-size leaves again, land closest to the ungated mean
-# without being late. The landing is the net's arrival at its pin nearest the gate, about 1 ps for each
-# 10 um of wire, and the gate's own delay to its flops. A net takes one more gate at most, within
-# 30 um, and only while its edges are under 40 ps at SS. Nets that also drive tree buffers are left
-# alone, since a gate more on them slows every branch below, the ungated flops' too.
-proc gate_taps {} {
-  set taps {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver [driver_of $net]
-    if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]] || [regexp {_delay[0-9]+$} [$driver getName]]} {
-      continue
-    }
-    if {![on_ungated_tree $driver]} {
-      continue
-    }
-    set points {}
-    set loads 0
-    set gates 0
-    set usable 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[string match "ICG*" [[$inst getMaster] getName]]} {
-        incr gates
-      } elseif {[$iterm isInputSignal] && ![regexp {_delay[0-9]+$} [$inst getName]]} {
-        set usable 0
-        break
-      }
-      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-      if {[get_property $pin slew_max_rise] > 40.0} {
-        set usable 0
-        break
-      }
-      lassign [$inst getLocation] x y
-      lappend points [list $x $y [get_property $pin arrival_max_rise]]
-      if {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-    if {$usable && $gates > 0 && $loads < 20} {
-      lappend taps [list $net $points]
-    }
-  }
-  return $taps
-}
-
-lassign [branch_arrivals] ungated gated
-set target [mean $ungated]
-set late {}
-dict for {gate_name arrivals} $gated {
-  if {[mean $arrivals] - $target > 2.0} {
-    lappend late $gate_name
-    foreach leaf [gate_leaves [$block findInst $gate_name]] {
-      $leaf swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-    }
-  }
-}
-estimate_parasitics -placement
-lassign [branch_arrivals] ungated gated
-set target [mean $ungated]
-set taps [gate_taps]
-set taken [dict create]
-set tapped 0
-foreach gate_name $late {
-  set gate [$block findInst $gate_name]
-  set input [$gate findITerm CLK]
-  set internal [expr {[mean [dict get $gated $gate_name]] - [arrival [get_pins $gate_name/CLK]]}]
-  lassign [$gate getLocation] x y
-  set best ""
-  foreach tap $taps {
-    lassign $tap net points
-    if {[dict exists $taken $net] || $net eq [$input getNet]} {
-      continue
-    }
-    set distance ""
-    foreach point $points {
-      lassign $point point_x point_y point_arrival
-      set d [expr {(abs($point_x - $x) + abs($point_y - $y)) / double($dbu)}]
-      if {$distance eq "" || $d < $distance} {
-        set distance $d
-        set base $point_arrival
-      }
-    }
-    set landing [expr {$base + $distance / 10.0 + $internal - $target}]
-    if {$distance > 30.0 || $landing > 0.0} {
-      continue
-    }
-    if {$best eq "" || $landing > [lindex $best 1]} {
-      set best [list $net $landing]
-    }
-  }
-  if {$best eq ""} {
-    continue
-  }
-  $input disconnect
-  $input connect [lindex $best 0]
-  dict set taken [lindex $best 0] 1
-  incr tapped
-}
-estimate_parasitics -placement
-utl::info FLW 955 "$tapped late clock gates tapped again on the gates' tree"
-
-# Delay buffers ahead of a gate early by more than 5 ps. BUFx2 and BUFx6f differ by about a third in
-# delay, so a mix of at most four of each lands within 5 ps of the mean or a little late, and the
-# leaves then take up the rest. Both delays are measured on the earliest gate.
 lassign [branch_arrivals] ungated gated
 set target [mean $ungated]
 set early {}
 dict for {gate_name arrivals} $gated {
-  set offset [expr {[mean $arrivals] - $target}]
-  if {$offset < -5.0} {
-    lappend early [list $gate_name $offset]
+  set deficit [expr {$target - [mean $arrivals]}]
+  if {$deficit > 10.0} {
+    lappend early [list $gate_name $deficit]
   }
 }
-set added 0
+utl::info FLW 950 [format "ungated flops: %d, mean arrival %.1f ps; %d clock gates, %d of them early by more than 10 ps" \
+  [llength $ungated] $target [dict size $gated] [llength $early]]
 if {[llength $early]} {
-  set early [lsort -real -index 1 $early]
-  set first_name [lindex $early 0 0]
+  set early [lsort -real -decreasing -index 1 $early]
+  lassign [lindex $early 0] first_name first_deficit
   set first [$block findInst $first_name]
   set before [mean [dict get $gated $first_name]]
-  set steps {}
-  foreach master_name {BUFx2_ASAP7_75t_L BUFx6f_ASAP7_75t_L} {
-    delay_gate $first 1 CLK $master_name
-    estimate_parasitics -placement
-    lassign [branch_arrivals] ungated gated
-    lappend steps [expr {[mean [dict get $gated $first_name]] - $before}]
-    set clock_input [$first findITerm CLK]
-    set buffer [driver_of [$clock_input getNet]]
-    set buffer_net [$clock_input getNet]
-    $clock_input disconnect
-    $clock_input connect [[$buffer findITerm A] getNet]
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $buffer_net
+  delay_gate $first 1
+  global_connect
+  estimate_parasitics -placement
+  lassign [branch_arrivals] ungated gated
+  set step [expr {[mean [dict get $gated $first_name]] - $before}]
+  if {$step < 2.0} {
+    utl::error FLW 951 [format "one delay buffer moved %s by %.1f ps only" $first_name $step]
   }
-  lassign $steps slow_step fast_step
-  if {$fast_step < 2.0 || $slow_step < $fast_step + 2.0} {
-    utl::error FLW 951 [format "delay buffers moved %s by %.1f ps (BUFx2) and %.1f ps (BUFx6f)" $first_name $slow_step $fast_step]
-  }
-  utl::info FLW 952 [format "one delay buffer adds %.1f ps (BUFx2) or %.1f ps (BUFx6f)" $slow_step $fast_step]
-
+  utl::info FLW 952 [format "one delay buffer adds %.1f ps" $step]
+  set added 1
   foreach entry $early {
-    lassign $entry gate_name offset
-    set best ""
-    for {set slow 0} {$slow <= 4} {incr slow} {
-      for {set fast 0} {$fast <= 4} {incr fast} {
-        set landing [expr {$offset + $slow * $slow_step + $fast * $fast_step}]
-        if {$landing < -5.0 || $landing > 8.0} {
-          continue
-        }
-        set cost [expr {($slow + $fast) * 100 + abs($landing)}]
-        if {$best eq "" || $cost < [lindex $best 0]} {
-          set best [list $cost $slow $fast]
-        }
-      }
+    lassign $entry gate_name deficit
+    set count [expr {int(round($deficit / $step))}]
+    if {$gate_name eq $first_name} {
+      incr count -1
     }
-    if {$best eq ""} {
-      continue
+    if {$count > 0} {
+      delay_gate [$block findInst $gate_name] $count
+      incr added $count
     }
-    lassign $best cost slow fast
-    set gate [$block findInst $gate_name]
-    delay_gate $gate $slow
-    delay_gate $gate $fast CLK BUFx6f_ASAP7_75t_L
-    incr added [expr {$slow + $fast}]
   }
   global_connect
   estimate_parasitics -placement
+  lassign [branch_arrivals] ungated gated
+  set target [mean $ungated]
+  set spread {}
+  dict for {gate_name arrivals} $gated {
+    lappend spread [expr {[mean $arrivals] - $target}]
+  }
+  utl::info FLW 953 [format "%d delay buffers ahead of %d clock gates; gated branches now %.1f to %.1f ps from the ungated mean of %.1f ps" \
+    $added [llength $early] [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $target]
 }
-trim_leaves
-
-lassign [branch_arrivals] ungated gated
-set target [mean $ungated]
-set spread {}
-dict for {gate_name arrivals} $gated {
-  lappend spread [expr {[mean $arrivals] - $target}]
-}
-utl::info FLW 953 [format "%d delay buffers ahead of %d clock gates, %d leaf buffers made smaller; gated branches now %.1f to %.1f ps from the ungated mean of %.1f ps" \
-  $added [llength $early] $::resized [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread] $target]
 
 # Pass-through input stage clocked early
 # Its inputs may change right after the early clock of the register nearest the flops' mean, and the
