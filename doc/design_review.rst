@@ -301,7 +301,7 @@ Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwis
      - medium
      - Every tree trial reports the clock network's power at TT and the clock cells added against r23's tree
        stage; a tree that spends more than about half the headroom there is rejected.
-     - trials of run records r24 and r27
+     - trials of run record r24 and run r27 (clock power 10.60 mW on rh1's layout, 10.61 mW on r23's)
    * - R31
      - Nothing bounded the clock transition inside the tree: the constraints set no clock-path limit, and
        sign-off reads the registers' and macros' clock pins only. On r23's layout the clock pin of bank pair 3's
@@ -313,16 +313,19 @@ Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwis
        section Clock tree, Clock transition), set in the constraints of every mode, repaired by the tree stage
        and judged by ``make own-clocks`` at SS, TT and FF in every mode. Sign-off's electrical check does not
        judge the constraints' clock-path limit, so our clock script holds it.
-     - trial k4 of run record r24 (59.4 ps at the slowest pin at SS), ``make own-clocks-slew-tiny``, and run r27
+     - trial k4 of run record r24 (59.4 ps at the slowest pin at SS), ``make own-clocks-slew-tiny``, and run
+       r27 (skew 58.5 ps at SS and 48.5 ps at FF on the extracted layout, every macro early at both corners,
+       but three routed clock nets at 73 to 84 ps), so the row stays open
    * - R32
      - The gated branches were balanced to a window, not to a target: a gate was raised one tree level (about
        35 ps at SS) when its flops landed more than 20 ps late and delayed when more than 10 ps early, so the
        rule alone allowed 30 ps between gates (r23's tree stage: 16.6 ps early to 19.0 ps late).
      - medium
-     - Each gate is brought to the ungated flops' mean by the drive of its leaves, a tap on the gates' own
-       tree and delay buffers of two sizes, with no raise onto upper nets (section Clock tree, Gated
-       branches).
-     - run record r27 (the tree stage and the routed layout with and without the change)
+     - Tried: each gate brought to the ungated flops' mean by the drive of its leaves, a tap on the gates' own
+       tree and delay buffers of two sizes, with no raise onto upper nets. On the routed layout it spread the
+       flops further (86.3 ps at SS against 58.5 ps without it), so the flow keeps the window. The clock
+       transition of row R31 removed most of the spread that the window was blamed for.
+     - run r27 (rh1 without the change, rh2 with it); the row stays open for the gates' own spread
    * - R33
      - The repairs worked to the Liberty slew limit itself, and r23's worst data slew at SS was 320.0 ps
        against 320 ps at sign-off, with nothing kept for the chip's own extraction.
@@ -330,4 +333,5 @@ Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwis
      - Sign-off's worst slew must stay 5 ps inside the limit, the repairs at the tree stage, global route and in
        the ECO work 12% inside it, and ``make signoff`` takes the ECO when sign-off's worst slew is within 5 ps
        of its limit (section Slew margin).
-     - run record r25 (estimate errors, trials to global route), ``make eco-needed-cases``, and run r27
+     - run record r25 (estimate errors, trials to global route), ``make eco-needed-cases``, and run r27, whose
+       routed layout still has three pins over the limit at SS before its ECO, so the row stays open
