@@ -56,28 +56,32 @@ Figures
 ==========================================  ========================  ========================  ========================
 figure                                      r23b (r23's layout)       rh1                       rh2
 ==========================================  ========================  ========================  ========================
-sign-off verdict                            FAIL (slack)              FAIL (electrical, slack)  RH2VERDICT
-setup func SS / TT / FF (ps)                18.86 / 165.47 / 243.87   29.43 / 168.63 / 244.18   RH2SETUP
-hold func SS / TT / FF (ps)                 17.46 / 9.50 / -4.27      26.30 / 7.94 / -2.74      RH2HOLDF
-hold shift and capture (ps)                 -1.86 / -0.74 / -4.27     26.30 / 7.94 / -2.74      RH2HOLDT
-power, clock power (mW)                     64.91, 10.61              64.49, 10.60              RH2POWER
-sign-off clock skew, port skew (ps)         98.3, 35.6                56.0, 28.0                RH2SKEW
-clock slew at TT, registers (ps)            49.7                      32.3                      RH2CSLEW
+sign-off verdict                            FAIL (slack)              FAIL (electrical, slack)  FAIL (clocks, slack)
+setup func SS / TT / FF (ps)                18.86 / 165.47 / 243.87   29.43 / 168.63 / 244.18   25.14 / 168.62 / 244.90
+hold func SS / TT / FF (ps)                 17.46 / 9.50 / -4.27      26.30 / 7.94 / -2.74      26.66 / 9.63 / -1.55
+hold shift and capture (ps)                 -1.86 / -0.74 / -4.27     26.30 / 7.94 / -2.74      26.66 / 9.63 / -5.98
+power, clock power (mW)                     64.91, 10.61              64.49, 10.60              64.19, 10.26
+sign-off clock skew, port skew (ps)         98.3, 35.6                56.0, 28.0                81.6, 36.2
+clock slew at TT, registers (ps)            49.7                      32.3                      63.3 (over 60)
 own check: skew SS / FF (ps)                109.2 / 96.1              58.5 / 48.5               86.3 / 57.9
 own check: latest flop at SS (ps)           406.4                     371.3                     394.6
-macros before the flops' mean, SS (ps)      see run record r24        7.0 to 51.2               RH2MSS
-macros before the flops' mean, FF (ps)      see run record r24        0.7 to 31.7               RH2MFF
+macros before the flops' mean, SS (ps)      see run record r24        7.0 to 51.2               4.6 to 50.3
+macros before the flops' mean, FF (ps)      see run record r24        0.7 to 31.7               -1.1 to 30.7
 largest clock-network transition, SS (ps)   250.0                     84.2                      77.9
 clock nets over 60 ps at SS                 12 (estimate)             3                         3
-worst data slew at SS (ps)                  320.0                     344.5                     RH2SLEW
+worst data slew at SS (ps)                  320.0                     344.5                     319.8
 hold buffers (hold cells among them)        3,326 (0)                 1,882 (1,689)             1,998 (1,658)
 cells, logic after routing                  55,972                    54,579                    54,705
-IR drop VDD, VSS                            0.84%, 1.08%              0.83%, 1.07%              RH2IR
-router and DRC markers                      0, 0                      0, 0                      RH2DRC
+IR drop VDD, VSS                            0.84%, 1.08%              0.83%, 1.07%              0.85%, 1.06%
+router and DRC markers                      0, 0                      0, 0                      0, 0
 ==========================================  ========================  ========================  ========================
 
 The r23b column's own-check figures are from run record r24's sessions, whose clock transition is the
-largest at SS on the extraction; sign-off's own figures are from its run on r23b (run record r26).
+largest at SS on the extraction; sign-off's own figures are from its run on r23b (run record r26). The
+sign-off of rh1 and rh2 ran with the pending rows of their commits, which still listed hold at FF, so their
+hold misses show as open, not failed. rh2 lowered clock power by 0.34 mW against rh1, but failed sign-off's
+clock slew at TT (63.3 ps at ``u_fill_ctrl.pack[46]``) and clocked one macro 1.1 ps after the flops' mean at
+FF.
 
 What is left
 ------------
