@@ -837,6 +837,14 @@ slowest pin at SS, and the flops spread 55.8 ps at SS and 47.6 ps at FF, against
 own tree stage, on placement parasitics. The stage moved 6 buffers to their loads, made 7 twins and added
 the two BUFx24 at the clk port and the clock mux.
 
+Routed and extracted (run r27, rh1), the same tree spreads the flops 58.5 ps at SS and 48.5 ps at FF, within
+3 ps of its tree stage, and every macro clocks early at both corners. Three nets, though, read 73 to 84 ps at
+SS once routed: the input net of a gate clone of the fill controller (106.7 um, 6 loads), the clock mux's
+test input (107.3 um from its tap) and that gate clone's own output, which drives 30 um to a BUFx24. The
+estimate reads long clock nets up to 25 ps faster than they route, so the tree stage must repair to a
+target below 60 ps by that much, or bound the span of a clock net, and the clock mux's tap must weigh its
+distance. That is not yet in the flow.
+
 Hold cells
 ----------
 
