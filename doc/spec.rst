@@ -883,8 +883,9 @@ from input ports through a BUFx2 of the test-mode sessions, which come after the
 route repairs setup again. After global route and its sessions (trial s3g) the design held 1,643 hold cells
 (1,360 HB4xp67 and 283 BUFx2) against r23's 3,326 BUFx2, and func read +2.4 ps of setup at SS and +8.0 ps of
 hold at FF on the routing estimate, against r23's +0.1 and +8.1 ps. With the slew margin below at global
-route (trial s4g) the count was 1,655, with +2.4 ps of setup and +7.7 ps of hold. No layout with the hold
-cells has been routed or signed off yet.
+route (trial s4g) the count was 1,655, with +2.4 ps of setup and +7.7 ps of hold. Routed from r23's placement
+(run r27, rh1), the flow's layout held 1,882 hold buffers, 1,689 of them HB4xp67, against r23's 3,326, with
++29.4 ps of setup at SS and -2.7 ps of hold at FF for the ECO, and the router left no marker.
 
 Slew margin
 -----------
@@ -930,7 +931,9 @@ route therefore cannot bound sign-off's worst slew alone, and the ECO's slew ste
 extraction, remains the last repair. On r23b's layout it would find 44 pins over 281.6 ps at SS, on the nets
 of 6 drivers, two of them scan flops. So that the ECO runs for slew as well, ``make signoff`` sends a layout to
 it when sign-off's worst slew in any mode and corner is within 5 ps of its limit, as it does for hold under 5
-ps (``scripts/eco_needed.py``). No layout built with the margin has been routed or signed off yet.
+ps (``scripts/eco_needed.py``). Routed from r23's placement with the margin (run r27, rh1), three pins still
+read over 320 ps at SS (344.5 ps at ``u_bank_pair_3.g_buffer[0].macro_wdata[2]/SI``), so such a layout goes
+to the ECO on sign-off's electrical failure.
 
 Bounds
 ------
