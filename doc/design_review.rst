@@ -273,7 +273,8 @@ Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwis
      - high
      - Rows that the ECO's trial on r23's layout shows closed come out before the release run, and go back
        with their new figure only if that run misses.
-     - run r26 (the ECO alone on r23's routed layout, then sign-off on its layout)
+     - run r26 (the ECO alone on r23's routed layout, then sign-off on its layout: only those three rows
+       failed, and they are out)
    * - R28
      - The ECO timed the nets that it moved or rerouted on the placement estimate, read before the
        constraints named the clocks, and then read the extraction, which drops every estimate: those nets
@@ -286,7 +287,8 @@ Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwis
        budgets after it. A leaf moves only for a pin over a clock slew limit that sign-off or the
        specification holds. After its route the ECO times its own extraction in every mode and corner
        (*Tenon-CWF specification*, section Clock tree, Hold margins).
-     - run r26
+     - run r26 (two rounds on r23's layout, sign-off 7.51 ps of hold at least in every mode and corner); the
+       leaf-move rule did not come up there
    * - R29
      - An ECO that loops until hold is met hands on its last round, although each round reroutes nets beside
        the ones it touches and may break setup (+19.3 ps at SS in r23e) or slew (320.0 of 320 ps).

@@ -53,7 +53,7 @@ r25   c2e71d7   2       slew and hold-     +2.4      n/a         +7.7    n/a    
                         cell trials to
                         global route on
                         r23 placement
-r26   a13c8ca   2       ECO rounds on      +18.9     0.0         +3.3    n/a       0      24,240
+r26   a13c8ca   2       ECO rounds on      +18.8     0.0         +7.5    n/a       0      24,240
                         r23's layout,
                         sign-off
 r27   6be727b   2       tree stage to      +29.4     0.0         -2.7    0         0      24,240

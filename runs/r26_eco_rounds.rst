@@ -76,22 +76,43 @@ hold at FF from r23e, under which nothing failed any more:
      fail pending/hold/func/FF: nothing fails under the pending row tenon_cwf:slack:hold/func/FF: remove the row
    SIGNOFF FAIL tenon_cwf (not signed off): 26 passed; failed: slack; open: rtl; ...
 
-Commit a13c8ca reads the spliced extraction for each corner. Trial 2 is that commit:
+Commit a13c8ca reads the spliced extraction for each corner. Trial 2 is that commit. Round 1 added 150 hold
+buffers (145 in capture, 4 in shift, 1 in func) and was timed at 7.57 ps at FF. Round 2's capture session
+then read that layout exactly as the round's timing had, and two more buffers took it to the margin:
 
-TRIAL2
+::
 
-=====================================  ======================  ======================  ======================
-figure                                 r23b, sign-off          trial 1 round 1,        TRIAL2COL
-                                                               sign-off
-=====================================  ======================  ======================  ======================
-hold func SS / TT / FF (ps)            17.46 / 9.50 / -4.27    26.25 / 15.07 / 3.27    TRIAL2HF
-hold shift and capture (ps)            -1.86 / -0.74 / -4.27   11.37 / 12.62 / 3.28    TRIAL2HT
-setup func SS / TT / FF (ps)           18.86 / 165.47 / 243.87 18.92 / 166.69 / 243.84 TRIAL2S
-hold buffers                           3,326                   3,534                   TRIAL2B
-power, clock power (mW)                64.91, 10.61            64.93, 10.61            TRIAL2P
-worst data slew at SS (ps)             320.0                   320.0                   TRIAL2W
-router and DRC markers                 0, 0                    0, 0                    TRIAL2M
-=====================================  ======================  ======================  ======================
+   eco rounds: next: hold 7.57 ps in capture at FF, under 8 ps
+   [INFO FLW-0985] eco capture before repair: hold 11.37 / 12.37 / 7.57 ps ... 3476 hold buffers, 0 nets on their global route
+   [INFO FLW-0986] eco capture after repair: hold 11.37 / 12.37 / 8.04 ps ... 2 hold buffers added, 0 cells resized
+   eco rounds: eco_2 capture: hold 11.37 / 12.37 / 8.04 ps, setup 3482.08 / 3644.26 / 3734.58 ps (SS / TT / FF)
+   eco rounds: best 2: hold at least 8 ps everywhere (least 8.04 ps in capture at FF)
+
+The trial took 118 minutes at 8 threads beside the two flow runs of run r27 and a CI run, with a peak of
+10.4 GB. Sign-off on the round that it handed on:
+
+::
+
+   FAIL  slack        54 of 57 items passed, 277 s
+     fail pending/hold/func/FF: nothing fails under the pending row tenon_cwf:slack:hold/func/FF: remove the row
+   SIGNOFF FAIL tenon_cwf (not signed off): 26 passed; failed: slack; open: rtl; ...
+
+Every hold figure in every mode and corner is at least 7.51 ps (shift and capture at FF, on ``reg_wdata[1]``),
+above the 5 ps at which ``make signoff`` takes the ECO, and only the three pending rows of hold at FF fail,
+because nothing fails under them. They are out of ``signoff/pending`` now.
+
+=====================================  ========================  ========================  ========================
+figure                                 r23b, sign-off            trial 1 round 1,          trial 2 round 2,
+                                                                 sign-off                  sign-off
+=====================================  ========================  ========================  ========================
+hold func SS / TT / FF (ps)            17.46 / 9.50 / -4.27      26.25 / 15.07 / 3.27      24.65 / 14.64 / 8.04
+hold shift and capture (ps)            -1.86 / -0.74 / -4.27     11.37 / 12.62 / 3.28      11.37 / 12.02 / 7.51
+setup func SS / TT / FF (ps)           18.86 / 165.47 / 243.87   18.92 / 166.69 / 243.84   18.79 / 166.62 / 243.84
+hold buffers                           3,326                     3,534                     3,478
+power, clock power (mW)                64.91, 10.61              64.93, 10.61              64.92, 10.61
+worst data slew at SS (ps)             320.0                     320.0                     320.0
+router and DRC markers                 0, 0                      0, 0                      0, 0
+=====================================  ========================  ========================  ========================
 
 Time per round at 8 threads, in seconds:
 
@@ -99,10 +120,10 @@ Time per round at 8 threads, in seconds:
 step                               trial 1 round 1  trial 1 round 2  trial 2 round 1  trial 2 round 2
 =================================  ===============  ===============  ===============  ===============
 edits (``flow/eco.tcl``)           205              -                428              -
-hold capture / shift / func        198 / 156 / 157  176 / 166 / 157  307 / 352 / 296  TRIAL2R2H
-detailed route, first attempt      1,291            1,222            1,574            TRIAL2R2R
-final report                       234              291              305              TRIAL2R2F
-timing func / shift / capture      137 / 118 / 135  198 / 169 / 156  TRIAL2R1T        TRIAL2R2T
+hold capture / shift / func        198 / 156 / 157  176 / 166 / 157  307 / 352 / 296  207 / 256 / 423
+detailed route, first attempt      1,291            1,222            1,574            1,502
+final report                       234              291              305              395
+timing func / shift / capture      137 / 118 / 135  198 / 169 / 156  187 / 185 / 182        199 / 166 / 154
 =================================  ===============  ===============  ===============  ===============
 
 Not run or open
@@ -116,3 +137,6 @@ Not run or open
   counts as broken and the loop stops after the first. Judging a round against the layout it started from
   is left open.
 * A round that changes a few cells still pays a full detailed route of about 20 minutes.
+* Both trials ran the ECO of their own commits, without the kit's hold cells and the slew margin of run
+  record r25, which the flow now has. The worst data slew stayed at 320.0 ps at SS, which ``make signoff``
+  would now send to the ECO again. The ECO with those changes ran on run r27's layout only.
