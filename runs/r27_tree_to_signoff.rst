@@ -116,6 +116,6 @@ Not run
 
 * The later stages were not timed on the estimate for rh1 and rh2, so their share and extraction's are
   given together.
-* No ECO ran on rh2. The ECO on rh1 is in run record r26's successor if it was run; its figures are not in
-  this record.
+* No ECO ran on rh2. An ECO of one round (``ECO_ROUNDS=1``) on rh1's layout was started last; its figures
+  are not in this record.
 * The own pass-through check and the scan simulation were not run on these layouts.
