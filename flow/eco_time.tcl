@@ -66,6 +66,11 @@ foreach corner {ss tt ff} {
     if {$pin eq ""} {
       set pin [get_ports -quiet $pattern]
     }
+    # A bit of a bus pin, such as a macro's rdata_out[36], keeps its index unescaped.
+    if {$pin eq "" && [string first / $name] > 0} {
+      set instance [string map {[ \\[ ] \\]} [string map {\\ {}} [file dirname $name]]]
+      set pin [get_pins -quiet $instance/[file tail $name]]
+    }
     if {$pin eq ""} {
       utl::error FLW 1109 "pin $name of the slew report at $corner not found"
     }
