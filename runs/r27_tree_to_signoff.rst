@@ -111,11 +111,44 @@ for the ECO or for the next change:
   and the ECO moves only leaf buffers, so ``make own-clocks`` fails on rh1 on these pins alone (skew,
   insertion delay and the macros pass in every mode).
 
+The ECO on rh1
+--------------
+
+Last, the ECO stage of commit 7823700 ran on rh1's layout for one round (``make eco-rounds ECO_ROUNDS=1``,
+8 threads), with the kit's hold cells in its func repair and the slew margin in its slew step. Its slew step
+sized up four drivers (two scan flops and two NOR2), and its hold sessions added 94 hold buffers in capture
+and none in shift or func, where one cell was resized for setup. The round's timing then stopped on a name:
+the worst slew at SS in shift was a bit of a row copy's bus output (``u_row_copy_1.u_macro/rdata_out[36]``),
+which the script looked up with its index escaped and did not find (``FLW-1109``). Commit aca503c looks such
+a pin up with its index as it is; the timing of the same round was run again with it, and the round went on
+to its GDS and to sign-off:
+
+::
+
+   eco rounds: eco_1 func: hold 28.32 / 14.47 / 6.43 ps, setup 3.13 / 150.55 / 231.26 ps (SS / TT / FF)
+   eco rounds: eco_1: slew 273.8 of 320.0 ps at SS (capture, fanout6623/A), 0 router markers
+   eco rounds: best 1: 1 rounds run, hold still 6.43 ps in capture at FF
+   PASS  slack        54 of 54 items passed, 214 s
+   PASS  electrical   28 of 28 items passed, 200 s
+   SIGNOFF OPEN tenon_cwf (not signed off): 27 passed; open: rtl; not applicable: lock, frozen, antenna, ...
+
+Sign-off on that layout is open on the rtl check's ``tool:`` row alone. Hold is at least 6.43 ps in every mode
+and corner, setup +2.59 ps at SS (+150.64 at TT, +230.89 at FF), the worst data slew 273.8 ps at SS, power
+64.50 mW with 10.60 mW in the clock, 1,976 hold buffers (1,689 HB4xp67), sign-off's clock skew 56.0 ps, port
+skew 28.0 ps, clock slew at TT 32.3 ps, IR drop 0.83% and 1.07%, and no router or DRC marker. The lock item
+does not apply, because the run's folder is not beside the project's checkout.
+
+The ECO's own timing read the clock transition at the gate clone's pin (84.2 ps at SS) against the Liberty
+limit of 320 ps, not against the constraints' 60 ps: OpenSTA's slew report there gives the Liberty limit
+for a clock-network pin, as sign-off's electrical check does, so the rounds do not see the clock transition.
+``make own-clocks`` on the ECO's layout gives what it gave on rh1's: skew 58.5 ps at SS and 48.5 ps at FF,
+the latest flop at 371.2 ps, the macros 7.0 to 51.2 ps (SS) and 0.7 to 31.7 ps (FF) before the flops' mean,
+and a failure on the clock transition alone (84.2 ps at SS at ``u_fill_ctrl.u_pack_gate.u_icg_clone1/CLK``).
+
 Not run
 -------
 
 * The later stages were not timed on the estimate for rh1 and rh2, so their share and extraction's are
   given together.
-* No ECO ran on rh2. An ECO of one round (``ECO_ROUNDS=1``) on rh1's layout was started last; its figures
-  are not in this record.
+* No ECO ran on rh2. The ECO on rh1 ran one round only, so a second round was not tried there.
 * The own pass-through check and the scan simulation were not run on these layouts.
