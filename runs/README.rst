@@ -59,6 +59,9 @@ r26   a13c8ca   2       ECO rounds on      +18.8     0.0         +7.5    n/a    
 r27   6be727b   2       tree stage to      +29.4     0.0         -2.7    0         0      24,240
                         sign-off on r23
                         placement (rh1)
+r27e  aca503c   2       ECO on rh1,        +2.6      0.0         +6.4    n/a       0      24,240
+                        sign-off OPEN
+                        (rtl)
 ====  ========  ======  =================  ========  ==========  ======  ========  =====  ============
 
 From r10 on the figures are sign-off's, on extracted parasitics; before that they are the flow's own view.

@@ -6,7 +6,7 @@ route. This run took them through the detailed route, the final report and sign-
 database (``3_place.odb`` of r23b, byte-identical to r23's), so that the routed clock figures are known
 before a release run. Both runs took the flow's stages as ``flow/flow.mk`` runs them, from the tree stage to
 the GDS, with the flow files of one commit each, at 8 threads, followed by sign-off and ``make own-clocks``
-on the flow's layout. No ECO ran on them here. Tools: OpenROAD 26Q2 (OpenSTA 3.1.0), signoff 1.6d.
+on the flow's layout, and the ECO ran on rh1's layout last. Tools: OpenROAD 26Q2 (OpenSTA 3.1.0), signoff 1.6d.
 
 * rh1, commit 6be727b: the clock transition of 60 ps with the tree stage's repair of it, the macros on a
   BUFx24 two levels above the leaves, the pass-through stage tapped on the register tree (run record r24),
