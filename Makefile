@@ -95,25 +95,34 @@ eco-needed-cases:
 	done
 	python3 scripts/eco_needed.py --trigger-ps $(ECO_HOLD_TRIGGER_PS) --slew-margin-ps $(ECO_SLEW_TRIGGER_PS) tests/cases/eco_needed/clear.json
 
-# The ECO's round decision must fail on a missing mode, a figure that is not a number, a missing corner
-# and a missing router figure, each with its reason, and take the expected decision on the other cases.
+# The ECO's round decision must fail on bad or missing figures and clock logs, each with its reason, and
+# when every round is broken, and take the expected decision on the other cases.
 ECO_ROUNDS_CASES := tests/cases/eco_rounds
 ECO_ROUNDS_JUDGE = python3 scripts/eco_rounds.py --margin-ps $(ECO_HOLD_MARGIN_PS) --limit $(ECO_ROUNDS) \
-	--clock-slew-ps $(ECO_CLOCK_SLEW_PS)
+	--setup-drop-ps $(ECO_SETUP_DROP_PS)
+ECO_ROUNDS_FAILING = missing_mode not_a_number missing_corner no_route_figure missing_clock_log unparsed_clock_log \
+	clock_log_cut no_round setup_drop every_round_broken
+ECO_ROUNDS_JUDGED = next raised not_raised broken limit setup_drop_later setup_still_negative setup_negative_worse \
+	clock_still_over clock_over_worse slew_still_over markers_still_over
 eco-rounds-cases:
-	mkdir -p build/eco_rounds
-	for case in missing_mode not_a_number missing_corner no_route_figure; do \
+	rm -rf build/eco_rounds && mkdir -p build/eco_rounds
+	for case in $(ECO_ROUNDS_FAILING); do \
 		! $(ECO_ROUNDS_JUDGE) $(ECO_ROUNDS_CASES)/$$case/eco_* > build/eco_rounds/$$case.out || \
 			{ echo "eco-rounds-cases: $$case judged"; exit 1; }; \
 	done
-	for case in next raised not_raised broken limit; do \
+	for case in $(ECO_ROUNDS_JUDGED); do \
 		$(ECO_ROUNDS_JUDGE) $(ECO_ROUNDS_CASES)/$$case/eco_* > build/eco_rounds/$$case.out || \
 			{ echo "eco-rounds-cases: $$case not judged"; exit 1; }; \
 	done
-	for case in missing_mode not_a_number missing_corner no_route_figure next raised not_raised broken limit; do \
+	for case in $(ECO_ROUNDS_FAILING) $(ECO_ROUNDS_JUDGED); do \
 		grep -q "^$$case: " $(ECO_ROUNDS_CASES)/expected.txt || { echo "no expected message for $$case"; exit 1; }; \
 		grep "^$$case: " $(ECO_ROUNDS_CASES)/expected.txt | \
 		while read -r line; do \
-			grep -qF -- "$${line#$$case: }" build/eco_rounds/$$case.out || { echo "not reported: $$line"; exit 1; }; \
+			grep -qxF -- "$${line#$$case: }" build/eco_rounds/$$case.out || { echo "not reported: $$line"; exit 1; }; \
+		done || exit 1; \
+		grep "^eco rounds: \(eco_[0-9]* \(breaks\|still over\|comes in over\)\|next\|best\|every round\)" \
+			build/eco_rounds/$$case.out | \
+		while read -r line; do \
+			grep -qxF -- "$$case: $$line" $(ECO_ROUNDS_CASES)/expected.txt || { echo "not expected: $$case: $$line"; exit 1; }; \
 		done || exit 1; \
 	done

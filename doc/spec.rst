@@ -743,7 +743,7 @@ ps is what we keep for the difference between this extraction and the one the ch
 and for flat timing at the chip's top level, where hold inside a block reads 4 to 6 ps worse than in the
 block alone (the sign-off command's closing notes, section asap7).
 
-The ECO repairs hold in capture, shift and func, a session each and func last (``flow/eco_hold.tcl``), to
+The ECO repairs hold in func, capture and shift, a session each and func first (``flow/eco_hold.tcl``), to
 a margin of 8 ps. That is the trigger and 3 ps for the difference between the ECO's timing and sign-off's: on
 r17's layout a session set up as the ECO's read sign-off's worst hold exactly in func, and up to 2.9 ps more
 on port inputs in capture (run record r20). Each session defines the mode's clocks first, so that clock nets
@@ -759,9 +759,30 @@ shift figures equal capture's. With the kit's models the shift session sees only
 capture session is the one that covers the flops behind clock gates in shift.
 
 The ECO runs in rounds. Each round is timed in every mode at SS, TT and FF on its own extraction
-(``flow/eco_time.tcl``), and another round repairs that layout while hold is under 8 ps anywhere, up to three
-rounds, as long as each round raises the worst hold and breaks no other figure (setup, slew, the clock
-transition, router markers). The round with the best figures goes on to sign-off (``scripts/eco_rounds.py``).
+(``flow/eco_time.tcl``), and its clock transition is judged by our clock script as ``make own-clocks`` judges
+it, because the timer reads the Liberty limit at clock-network pins and not the constraints' clock-path limit.
+The same measurements are made first on the ECO's input layout (round 0). Another round repairs the last
+layout while hold is under 8 ps anywhere, up to three rounds, as long as each round raises the worst hold and
+breaks no other figure. A figure breaks when it is over its limit and worse than on the layout that the round
+started from (slew, each mode's clock transition at each corner, router markers), so that a layout that came
+in over a limit neither stops every round nor goes unreported, and func setup at SS breaks when it falls by
+more than 5 ps from the input layout. The round with the best figures that breaks none goes on to sign-off
+(``scripts/eco_rounds.py``), and when every round breaks one, ``make eco`` fails.
+
+Setup at 1 GHz is func's alone, but the test modes time setup at 100 MHz, so every func path looks free to
+their hold repair. In run r27e the ECO's capture session put a BUFx2 of 30 ps at SS on ``out_ready``, next to
+one that the flow's own capture session had placed, and the port's func path to the output FIFO's entry
+gates fell from +30.8 ps to +2.6 ps at SS, the layout's worst func setup (+29.43 ps before the ECO). A setup guard at the func period does not serve, because the test modes' port budgets (3,000 ps
+on ``reg_wdata`` and ``scan_in``) fail it by about 2 ns and would stop the hold repairs that only the test
+modes need. Instead each func repair (the tree stage's, global route's and the ECO's) writes the nets whose
+func setup at SS is under 45 ps, one BUFx2 at SS (30 ps) and the func margin below (10 ps) and 5 ps for the
+slew that a buffer adds downstream (``TEST_HOLD_SETUP_BAR_PS``). The test-mode sessions that follow mark
+those nets dont-touch for their hold repair, so the resizer puts each buffer on the next driver of the path
+with func slack, or leaves the endpoint, which the session reports by name (``flow/setup_bars.tcl``). Func's
+own hold repairs keep 10 ps of func setup at SS (``HOLD_SETUP_MARGIN``; an HB4xp67 is about 94 ps at SS),
+from global route on also for setup repair, and the ECO's func session keeps setup within 4 ps of where it
+started. This is why the ECO now repairs func first: its bars are written on the layout that the test modes
+then repair.
 A leaf buffer is moved only for a sink over sign-off's clock slew of 60 ps at TT or over the constraints'
 clock transition (section Clock transition).
 

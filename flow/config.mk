@@ -83,6 +83,9 @@ export TENON_SDC = $(PROJECT_ROOT)/constraints/func.sdc
 # clock gates get a clone for every group of at most this many flops within this span in um
 export CTS_GATE_FLOPS = 64
 export CTS_GATE_SPAN = 60
+# Longest clock net that the tree stage itself makes, by splitting a net or hanging the clock mux
+# (specification, Clock transition)
+export CLOCK_NET_SPAN_UM = 60
 # No double-spacing rule on clock wires: in r10 the router and the checks read the corner spacing of
 # such a wire differently (one M3 marker). The tree runs on M5 to M7, where it has room.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
@@ -91,7 +94,15 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 # stage repaired to 15 ps on its own estimate; the global-route estimate's error is under 13 ps on 95% of
 # the endpoints within 30 ps of a miss, and its tail (up to 40 ps, behind clock gates) is left to the ECO.
 export HOLD_SLACK_MARGIN = 8
+# Setup is repaired to zero through placement. From global route on, and in every func hold repair, the
+# func setup at SS keeps HOLD_SETUP_MARGIN: an HB4xp67 is about 94 ps at SS, and without a margin a hold
+# repair could take a path's setup to zero. The test modes time setup at 100 MHz, so their hold repairs
+# leave alone the nets whose func setup is under one BUFx2 at SS (30 ps in run r27e) plus that margin and
+# 5 ps for the slew that the buffer adds (flow/setup_bars.tcl). Floorplan and placement read
+# SETUP_SLACK_MARGIN as well, so it stays 0 there and grt_pre.tcl raises it.
 export SETUP_SLACK_MARGIN = 0
+export HOLD_SETUP_MARGIN = 10
+export TEST_HOLD_SETUP_BAR_PS = 45
 # The kit's hold cells, which the platform's dont-use list takes out with every xp67 cell. The list also
 # reaches synthesis, so only the hold repairs in func free them: the tree stage's, the func session's at
 # global route and the ECO's.

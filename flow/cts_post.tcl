@@ -90,6 +90,37 @@ proc pin_location {iterm} {
   return [$inst getLocation]
 }
 
+# Span of a net's pins, driver included, in microns
+proc net_span {net} {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [pin_location $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {[llength $xs] < 2} {
+    return 0.0
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+}
+
+# Nets over the transition, and nets that this stage split that span more than CLOCK_NET_SPAN_UM and
+# carry a clock gate or the clock mux. The tree builder's own nets read within 13.2 ps of their estimate
+# once routed in r27, as did split nets of buffers alone (109.5 um, 41.3 ps), but a split net that ended
+# at a gate clone 43 um from its driver read 84.2 ps against 43.7 ps estimated, routed 40% longer than
+# its pins' span. Bounding every split net instead made 38 twins in trial t1 against 7.
+set ::split_nets [dict create]
+proc carries_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(ICG|AO22)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 proc slow_clock_nets {limit} {
   set nets [dict create]
   foreach pin [get_pins -hierarchical *] {
@@ -99,6 +130,14 @@ proc slow_clock_nets {limit} {
     if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $limit} {
       set net [[sta::sta_to_db_pin $pin] getNet]
       dict set nets [$net getName] $net
+    }
+  }
+  set block [ord::get_db_block]
+  foreach name [dict keys $::split_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![dict exists $nets $name] && [$net getITermCount] > 2 && [carries_gate $net] &&
+        [net_span $net] > $::env(CLOCK_NET_SPAN_UM)} {
+      dict set nets $name $net
     }
   }
   return [dict values $nets]
@@ -128,7 +167,17 @@ proc repair_clock_slews {limit} {
       set cy [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks]}]
       set driver [driver_of $net]
       if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
+        # A gate drives its branch's first buffer. The weak gate gets the short wire, and the buffer the
+        # long one: in r27 a gate clone 30 um from its buffer read 74.9 ps at the buffer's input.
         if {$driver ne "" && [string match "ICG*" [[$driver getMaster] getName]]} {
+          set sink [lindex $sinks 0 0]
+          if {[llength $sinks] == 1 && [string match "BUF*" [[[$sink getInst] getMaster] getName]]} {
+            lassign [$driver getLocation] x y
+            if {abs($cx - $x) + abs($cy - $y) > 5 * $dbu} {
+              [$sink getInst] setLocation $x $y
+              incr moved
+            }
+          }
           continue
         }
         if {$driver eq ""} {
@@ -189,6 +238,8 @@ proc repair_clock_slews {limit} {
       }
       $twin setOrient [$driver getOrient]
       $twin setPlacementStatus PLACED
+      dict set ::split_nets [$net getName] 1
+      dict set ::split_nets [$twin_net getName] 1
       incr twins
     }
     global_connect
@@ -330,6 +381,12 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
 }
 utl::info FLW 955 "$raised moves of late clock gates one level up their tree"
+
+# A raised gate can stretch the net above it: in r27 a gate clone raised onto a split net 43 um from its
+# driver made that net 107 um long. The repair runs again before the delay chains, so that they balance
+# the tree as it stays. Run after them, in trial t2, it split that net and left the other gates behind it
+# 26 ps early.
+repair_clock_slews $::clock_transition
 
 lassign [branch_arrivals] ungated gated
 set target [mean $ungated]
@@ -754,6 +811,10 @@ estimate_parasitics -placement
 # The clock mux's test input goes on the clk tree net at which the register port, clocked through
 # the mux in test mode, lands closest to the core's mean arrival. The mux and the register port's
 # own tree add the delay from the mux's functional input to the register port's flops.
+# The target lies near the top of the tree, whose nets are far from the mux: in r27 the input hung on
+# a net 107 um away and read 79.4 ps at SS once routed, 56 ps at the tree stage. So a wire longer than
+# CLOCK_NET_SPAN_UM gets BUFx24 repeaters along its way, each counted as one tree level (about 30 ps),
+# and BUFx2 delay buffers beside the mux take up what the tap is early.
 proc mean_arrival {pins} {
   set total 0.0
   foreach pin $pins {
@@ -778,7 +839,9 @@ set mux_functional [get_pins u_reg_clock_mux.u_select/B1]
 set mux_delay [expr {[mean_arrival $port_sinks] - [get_property $mux_functional arrival_max_rise]}]
 set target [expr {[mean_arrival $core_sinks] - $mux_delay}]
 lassign [$mux_inst getLocation] mux_x mux_y
+set level_delay 30.0
 # Only buffers of the ungated tree qualify: the gated branches stop when their enables are low.
+# A tap later than the target cannot be delayed back, so it counts twice its lateness.
 set best ""
 foreach inst [$block getInsts] {
   if {![regexp {^clkbuf_[0-9a-z_]*_clk$} [$inst getName]] || [string match "*u_*" [$inst getName]]} {
@@ -789,22 +852,60 @@ foreach inst [$block getInsts] {
   }
   set output [get_pins [$inst getName]/Y]
   lassign [$inst getLocation] x y
-  set distance [expr {(abs($x - $mux_x) + abs($y - $mux_y)) / double([$block getDbUnitsPerMicron])}]
+  set distance [expr {(abs($x - $mux_x) + abs($y - $mux_y)) / double($dbu)}]
+  set repeaters [expr {max(0, int(ceil($distance / $::env(CLOCK_NET_SPAN_UM))) - 1)}]
   # about 1 ps for each 10 um of clock wire on M5
-  set error [expr {abs([get_property $output arrival_max_rise] + $distance / 10.0 - $target)}]
+  set early [expr {$target - ([get_property $output arrival_max_rise] + $repeaters * $level_delay + $distance / 10.0)}]
+  set error [expr {$early >= 0 ? $early : -2.0 * $early}]
   if {$best eq "" || $error < [lindex $best 0]} {
-    set best [list $error $inst $distance]
+    set best [list $error $inst $distance $repeaters]
   }
 }
 if {$best eq ""} {
   utl::error FLW 935 "no clk tree buffer found for the clock mux"
 }
-lassign $best error tap distance
+lassign $best error tap distance repeaters
 set tap_net [[$tap findITerm Y] getNet]
-[$mux_inst findITerm A1] connect $tap_net
-utl::info FLW 936 [format "clock mux test input on %s, %.0f um away, %.1f ps from the target arrival of %.1f ps" \
-  [$tap_net getName] $distance $error $target]
+set mux_input [$mux_inst findITerm A1]
+$mux_input connect $tap_net
+lassign [$tap getLocation] tap_x tap_y
+set repeater_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+for {set k 1} {$k <= $repeaters} {incr k} {
+  set name "u_reg_clock_mux_repeat$k"
+  set repeater [odb::dbInst_create $block $repeater_master $name]
+  set repeater_net [odb::dbNet_create $block ${name}_clk]
+  $repeater_net setSigType CLOCK
+  [$repeater findITerm A] connect [$mux_input getNet]
+  [$repeater findITerm Y] connect $repeater_net
+  $mux_input disconnect
+  $mux_input connect $repeater_net
+  set fraction [expr {double($k) / ($repeaters + 1)}]
+  $repeater setLocation [expr {round($tap_x + $fraction * ($mux_x - $tap_x))}] \
+    [expr {round($tap_y + $fraction * ($mux_y - $tap_y))}]
+  $repeater setPlacementStatus PLACED
+}
+global_connect
 estimate_parasitics -placement
+set mux_pin [get_pins u_reg_clock_mux.u_select/A1]
+set delays 0
+if {![string is double -strict [get_property $mux_pin arrival_max_rise]]} {
+  utl::error FLW 1117 "no clock arrival at the clock mux's test input"
+}
+for {set k 0} {$k < 12} {incr k} {
+  set before [get_property $mux_pin arrival_max_rise]
+  if {$target - $before < 5.0} {
+    break
+  }
+  delay_gate $mux_inst 1 A1
+  incr delays
+  global_connect
+  estimate_parasitics -placement
+  if {$target - [get_property $mux_pin arrival_max_rise] < -5.0} {
+    break
+  }
+}
+utl::info FLW 936 [format "clock mux test input on %s, %.0f um away, %d repeaters and %d delay buffers, %.1f ps from the target arrival of %.1f ps" \
+  [$tap_net getName] $distance $repeaters $delays [expr {[get_property $mux_pin arrival_max_rise] - $target}] $target]
 
 # Clock edges once more, with the macros, the pass-through stage and the clock mux hung. A repair only
 # speeds a branch up, so the pass-through stage's delay buffers are counted again.
@@ -823,10 +924,14 @@ repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -verbose
 # are freed for the hold repair alone, because the dont-use list that excludes them also reaches synthesis.
 repair_timing_helper -setup -max_buffer_percent 35
 unset_dont_use $::env(HOLD_CELLS)
-repair_timing_helper -hold -max_buffer_percent 35
+repair_timing_helper -hold -max_buffer_percent 35 -setup_margin $::env(HOLD_SETUP_MARGIN)
 set_dont_use $::env(HOLD_CELLS)
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+source $::env(PROJECT_ROOT)/flow/setup_bars.tcl
+report_hold_left $::env(HOLD_SLACK_MARGIN)
+write_setup_bars $::env(RESULTS_DIR)/setup_bars_cts.txt
 set hold_buffers 0
 foreach inst [$block getInsts] {
   if {[regexp {^hold[0-9]+$} [$inst getName]]} {

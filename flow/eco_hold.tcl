@@ -1,6 +1,6 @@
 # Hold repair of the ECO in one mode, in a session of its own, on the database that flow/eco.tcl placed
 # or, from the second round on, on the last round's layout
-# The make target runs capture, shift and func in that order. A session holds one mode because the port
+# The make target runs func, capture and shift in that order. A session holds one mode because the port
 # budgets are set with reference pins, which OpenSTA cannot unset.
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -158,15 +158,30 @@ foreach inst [$block getInsts] {
 }
 
 # Repair, with the global route kept up to date for every net it changes
-# Func comes last and repairs setup too, since the test modes' buffers sit on its paths as well. Only
-# func may take the kit's hold cells, as in flow/test_hold.tcl.
+# Func comes first and writes the setup bars that the test modes then keep off (flow/setup_bars.tcl).
+# Its hold repair may take func setup at SS down by 4 ps at most, or to HOLD_SETUP_MARGIN where it
+# started lower, so that the round stays within the 5 ps that scripts/eco_rounds.py allows. Only func
+# may take the kit's hold cells, as in flow/test_hold.tcl.
+source $::env(PROJECT_ROOT)/flow/setup_bars.tcl
 global_route -start_incremental
 if {$mode eq "func"} {
   repair_timing -setup -max_buffer_percent 1 -verbose
+  set path [lindex [find_timing_paths -path_delay max -scenes ss -sort_by_slack -group_path_count 1] 0]
+  set setup_margin $::env(HOLD_SETUP_MARGIN)
+  if {$path ne ""} {
+    set setup_margin [expr {max($setup_margin, [sta::time_sta_ui [$path slack]] - 4.0)}]
+  }
+  utl::info FLW 1116 [format "eco func: hold repair keeps func setup at SS above %.2f ps" $setup_margin]
   unset_dont_use $::env(HOLD_CELLS)
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -max_buffer_percent 5 -verbose
+  set_dont_use $::env(HOLD_CELLS)
+  write_setup_bars $::env(RESULTS_DIR)/6_0_eco_setup_bars.txt
+} else {
+  set barred [apply_setup_bars $::env(RESULTS_DIR)/6_0_eco_setup_bars.txt]
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 5 -verbose
+  release_setup_bars $barred
 }
-repair_timing -hold -hold_margin $margin -max_buffer_percent 5 -verbose
-set_dont_use $::env(HOLD_CELLS)
+report_hold_left $margin
 set resized 0
 foreach inst [$block getInsts] {
   if {[dict exists $placed [$inst getName]] &&

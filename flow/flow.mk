@@ -59,11 +59,13 @@ route: cts
 final: route
 	$(ORFS) finish
 
-# ECO on the routed database, in rounds. Round 1 makes the edits and their global route (flow/eco.tcl),
-# repairs hold in capture, shift and func on the extraction, a session each (flow/eco_hold.tcl), routes
-# (flow/eco_route.tcl) and writes its final report. Each round is then timed in every mode on its own
-# extraction (flow/eco_time.tcl), and scripts/eco_rounds.py decides from those figures whether another
-# round repairs the last one's layout. The round it judges best goes on as the eco variant, with its GDS.
+# ECO on the routed database, in rounds. Round 0 only measures the ECO's input layout. Round 1 makes
+# the edits and their global route (flow/eco.tcl), repairs hold in func, capture and shift on the
+# extraction, a session each (flow/eco_hold.tcl), routes (flow/eco_route.tcl) and writes its final report.
+# Every round is timed in every mode on its own extraction (flow/eco_time.tcl), and its clock-path slew is
+# judged by scripts/check_clocks.tcl as make own-clocks judges it. scripts/eco_rounds.py then holds each
+# round to the layout it started from and decides whether another round repairs the last one's layout.
+# The round it judges best goes on as the eco variant, with its GDS, and make fails when every round broke.
 # Sign-off's routing report and report.json on the source name nets to route again and early port
 # registers, where they exist. The run target does not return the script's status, so the logs are read.
 # A route that stops with DRT-1231 is run again with the named pins' nets torn up as well, and the last
@@ -86,7 +88,11 @@ ORFS_ECO = $(MAKE) --no-print-directory -C $(FLOW_ROOT) -f $(FLOW_HOME)/Makefile
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)'
+# func setup at SS that the rounds may give away against the ECO's input layout
+ECO_SETUP_DROP_PS ?= 5
 ECO_SOURCE ?= $(FLOW_RESULTS)
+# router markers of the input layout, from its detailed route
+ECO_SOURCE_DRC ?= $(subst /results/,/reports/,$(ECO_SOURCE))/5_route_drc.rpt
 ECO_ROUND_RESULTS = $(FLOW_WORK)/results/asap7/tenon_cwf/eco_
 ECO_ROUND_LOGS = $(FLOW_WORK)/logs/asap7/tenon_cwf/eco_
 
@@ -104,7 +110,33 @@ eco-rounds:
 		echo "eco round $$round: $$name took $$(( $$(date +%s) - start )) s" >> $(ECO_LOGS)/eco_rounds.log; \
 		return $$status; \
 	}; \
-	round=1; source=$(ECO_SOURCE); folders=""; \
+	clocks() { \
+		for corner in slow typical fast; do \
+			CHECK_DB=$$1/6_final.odb CHECK_SPEF=$$1/6_final.spef CHECK_MODE=$$2 CHECK_CORNER=$$corner CHECK_SLEW_ONLY=1 \
+				$(ORFS_ECO) FLOW_VARIANT=$$variant NUM_CORES=1 LOG_DIR=$$results run \
+				RUN_SCRIPT=$(FLOW_ROOT)/scripts/check_clocks.tcl RUN_LOG_NAME_STEM=clocks_$$2_$$corner > /dev/null 2>&1 & \
+		done; \
+		wait; \
+		for corner in slow typical fast; do \
+			grep -q "^check_clocks: \(PASS\|FAIL\)$$" $$results/clocks_$$2_$$corner.log || \
+				{ echo "eco round $$round: no verdict in $$results/clocks_$$2_$$corner.log"; return 1; }; \
+		done; \
+	}; \
+	measure() { \
+		for mode in func shift capture; do \
+			name="timing $$mode"; step env ECO_TIME_MODE=$$mode ECO_TIME_SOURCE=$$1 \
+				$(ORFS_ECO) FLOW_VARIANT=$$variant run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_time.tcl \
+				RUN_LOG_NAME_STEM=6_2_eco_time_$$mode; \
+			grep -q "FLW-1110" $$logs/6_2_eco_time_$$mode.log || return 1; \
+			name="clocks $$mode"; step clocks $$1 $$mode || return 1; \
+		done; \
+	}; \
+	round=0; results=$(ECO_ROUND_RESULTS)0; logs=$(ECO_ROUND_LOGS)0; variant=eco_0; \
+	mkdir -p $$results $$logs; \
+	[ -f $(ECO_SOURCE_DRC) ] || { echo "eco round 0: $(ECO_SOURCE_DRC) missing"; exit 1; }; \
+	echo "markers $$(grep -c '^violation type:' $(ECO_SOURCE_DRC))" > $$results/eco_route.txt; \
+	measure $(ECO_SOURCE) || exit 1; \
+	round=1; source=$(ECO_SOURCE); folders=$$results; \
 	while :; do \
 		results=$(ECO_ROUND_RESULTS)$$round; logs=$(ECO_ROUND_LOGS)$$round; variant=eco_$$round; \
 		mkdir -p $$results $$logs; \
@@ -116,7 +148,7 @@ eco-rounds:
 			grep -q "FLW-0957" $$logs/6_0_eco.log || exit 1; \
 			database=$$results/6_0_eco_placed.odb; \
 		fi; \
-		for mode in capture shift func; do \
+		for mode in func capture shift; do \
 			name="hold $$mode"; step env ECO_SOURCE=$$source ECO_HOLD_DATABASE=$$database ECO_HOLD_MODE=$$mode \
 				ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) \
 				$(ORFS_ECO) FLOW_VARIANT=$$variant run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_hold.tcl \
@@ -139,30 +171,24 @@ eco-rounds:
 		cp $(FLOW_RESULTS)/5_route.sdc $$results/6_1_fill.sdc && \
 		cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/tenon_cwf.pin_order $(FLOW_RESULTS)/tenon_cwf.scan_chains $$results/ && \
 		name="final report"; step $(ORFS_ECO) FLOW_VARIANT=$$variant do-6_report do-6_final.sdc || exit 1; \
-		for mode in func shift capture; do \
-			name="timing $$mode"; step env ECO_TIME_MODE=$$mode \
-				$(ORFS_ECO) FLOW_VARIANT=$$variant run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_time.tcl \
-				RUN_LOG_NAME_STEM=6_2_eco_time_$$mode; \
-			grep -q "FLW-1110" $$logs/6_2_eco_time_$$mode.log || exit 1; \
-		done; \
+		measure $$results || exit 1; \
 		grep -h "FLW-0946\|FLW-0941\|FLW-0942\|FLW-0948\|FLW-0984\|FLW-1102\|FLW-1104\|FLW-0985\|FLW-0986\|FLW-1106\|FLW-1107\|FLW-0943" \
 			$$logs/6_0_eco*.log $$logs/6_1_eco_route_*.log | sed "s/^/eco round $$round: /" >> $(ECO_LOGS)/eco_rounds.log; \
 		folders="$$folders $$results"; \
 		python3 $(FLOW_ROOT)/scripts/eco_rounds.py --margin-ps $(ECO_HOLD_MARGIN_PS) --limit $(ECO_ROUNDS) \
-			--clock-slew-ps $(ECO_CLOCK_SLEW_PS) $$folders > $(ECO_LOGS)/eco_rounds_$$round.txt || \
-			{ cat $(ECO_LOGS)/eco_rounds_$$round.txt; exit 1; }; \
-		cat $(ECO_LOGS)/eco_rounds_$$round.txt | tee -a $(ECO_LOGS)/eco_rounds.log; \
+			--setup-drop-ps $(ECO_SETUP_DROP_PS) $$folders > $(ECO_LOGS)/eco_rounds_$$round.txt; status=$$?; \
+		tee -a $(ECO_LOGS)/eco_rounds.log < $(ECO_LOGS)/eco_rounds_$$round.txt; \
+		[ $$status -eq 0 ] || exit 1; \
 		grep -q "^eco rounds: next" $(ECO_LOGS)/eco_rounds_$$round.txt || break; \
 		source=$$results; round=$$((round + 1)); \
 	done; \
 	best=$$(sed -n 's/^eco rounds: best \([0-9]*\):.*/\1/p' $(ECO_LOGS)/eco_rounds_$$round.txt); \
 	[ -n "$$best" ] || exit 1; \
 	(cd $(ECO_ROUND_RESULTS)$$best && cp 6_final.odb 6_final.spef 6_final.def 6_final.v 6_final.sdc 5_route.sdc \
-		6_1_fill.sdc 1_2_yosys.v tenon_cwf.pin_order tenon_cwf.scan_chains eco_route.txt eco_figures_*.txt \
+		6_1_fill.sdc 1_2_yosys.v tenon_cwf.pin_order tenon_cwf.scan_chains eco_route.txt eco_figures_*.txt clocks_*.log \
 		$(ECO_RESULTS)/) || exit 1; \
 	echo "eco: round $$best handed on" | tee -a $(ECO_LOGS)/eco_rounds.log; \
-	name=gds; step $(ORFS_ECO) FLOW_VARIANT=eco do-gds || exit 1; \
-	! grep -q "^eco rounds: eco_$$best breaks" $(ECO_LOGS)/eco_rounds_$$round.txt
+	name=gds; step $(ORFS_ECO) FLOW_VARIANT=eco do-gds
 
 # Views for chip integration: GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each
 # mode, the pass-through pin order and the scan chains, then the views' cross-check. The SPEF is the final report's, since

@@ -7,3 +7,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repeaters.rpt
 estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide
+
+# nets that the test modes' hold repairs leave alone (flow/setup_bars.tcl)
+source $::env(PROJECT_ROOT)/flow/setup_bars.tcl
+write_setup_bars $::env(RESULTS_DIR)/setup_bars_grt.txt

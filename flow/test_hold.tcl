@@ -51,15 +51,21 @@ utl::info FLW 937 "$stage $mode before repair: hold [worst min] ps, setup [worst
 # stage (25 ps) put 10,127 buffers on paths that func had left between 15 and 25 ps. Func comes last
 # at global route and repairs setup too, since the test modes' buffers sit on its paths as well.
 # The kit's hold cells serve func alone. A test-mode session checks setup at 100 MHz, so it would put a
-# hold cell of about 100 ps at SS on a path that func needs.
+# hold cell of about 100 ps at SS on a path that func needs. For the same reason it keeps off the nets
+# that the stage's func repair barred (flow/setup_bars.tcl): in r27e the capture session's buffers took
+# func setup at SS from +29.43 to -0.29 ps on out_ready.
+source $::env(PROJECT_ROOT)/flow/setup_bars.tcl
 if {$mode eq "func"} {
   repair_timing_helper -setup
   unset_dont_use $::env(HOLD_CELLS)
-  repair_timing_helper -hold
+  repair_timing_helper -hold -setup_margin $::env(HOLD_SETUP_MARGIN)
   set_dont_use $::env(HOLD_CELLS)
 } else {
+  set barred [apply_setup_bars $::env(RESULTS_DIR)/setup_bars_$stage.txt]
   repair_timing_helper -hold -max_buffer_percent 35
+  release_setup_bars $barred
 }
+report_hold_left $::env(HOLD_SLACK_MARGIN)
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
