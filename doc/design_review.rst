@@ -9,7 +9,8 @@ R11 to R13 from a second review of the plan, which worked cases through it by re
 while the interfaces between the units were fixed. All of these were settled in the specification before the
 RTL was written. R15 was found later by a simulation and fixed in the specification and the RTL. R16 to R21 were found in
 the layout runs and fixed in the flow. R22 to R26 came from a reading of the plan for release 1.1 against the
-flow scripts and the run records, and R27 to R33 from a reading of the plan for its second round and from run r23e.
+flow scripts and the run records, R27 to R33 from a reading of the plan for its second round and from run r23e, and R34 to R41 from a reading
+of the plan for its third round and from runs r27 and r27e.
 
 Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwise.
 
@@ -337,3 +338,70 @@ Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwis
        of its limit (section Slew margin).
      - run record r25 (estimate errors, trials to global route), ``make eco-needed-cases``, and run r27, whose
        routed layout still has three pins over the limit at SS before its ECO, so the row stays open
+   * - R34
+     - A setup guard at the func period on the test modes' hold repair fails their port paths: shift and capture
+       give every port 3,000 ps of input delay, so those paths miss a 1,000 ps guard by about 2 ns and the repair
+       adds nothing on ``reg_wdata`` and ``scan_in``, whose hold has been the tightest (``reg_wdata[24]`` -1.86
+       ps at SS on r23b).
+     - high
+     - The test modes keep their own period. Each func repair writes the nets whose func setup at SS is under
+       one BUFx2 and a margin (45 ps), and the test-mode sessions keep their hold buffers off those nets alone
+       (*Tenon-CWF specification*, section Clock tree, Hold margins).
+     - run r28 (tree stage and global route of t2 and t3, rehearsal)
+   * - R35
+     - The func hold session can spend the setup too: ``SETUP_SLACK_MARGIN`` was 0 and an HB4xp67 is about 94 ps
+       at SS, so a func repair of endpoints that capture no longer repairs could take setup from +29.43 ps to
+       near zero, and a loop with no other round would hand that on.
+     - high
+     - Func's hold repairs keep 10 ps of func setup at SS, the ECO's within 4 ps of where it started;
+       endpoints left unrepaired are printed by name; a round that loses more than 5 ps of func setup at SS
+       against the ECO's input layout breaks, and ``make eco`` fails when every round breaks.
+     - ``make eco-rounds-cases`` (cases setup_drop, every_round_broken) and run r28
+   * - R36
+     - The changed ECO would first meet a routed layout inside the release run, which takes about 4.5 hours;
+       r27e's first ECO on a new layout stopped on a pin name (FLW-1109).
+     - high
+     - A routed rehearsal on r23's placement with the new tree, the changed ECO and sign-off lands with those
+       changes, and the release run comes after it.
+     - run r28
+   * - R37
+     - The trials' clock power cannot resolve the headroom: 0.10 mW is left under 10.70 mW, the trials read
+       ``report_power`` at TT with the default activity (12.26 mW on r23 against sign-off's 10.61), and the same
+       buffers read 0.050 mW apart between sessions.
+     - medium
+     - One script (``scripts/clock_power.tcl``) measures rh1 and each trial at one stage with sign-off's
+       activity, and rh1 is measured twice to bound the drift.
+     - run r28
+   * - R38
+     - The release gate waived the clock transition on the strength of a figure that was r23b's, while the
+       requirements have ``make signoff`` fail where a clock-path slew is over the constraints' limit.
+     - medium
+     - Release 1.1 is cut only when ``make own-clocks`` passes in every mode and corner; a miss stays pending
+       with its figure.
+     - the release gate (*Tenon-CWF release notes*) and run r28
+   * - R39
+     - The placement estimate reads some long clock nets fast: on rh1 a split clock net ending at a raised gate
+       clone read 43.7 ps at the tree stage and 84.2 ps extracted, the clock mux's test input 56.0 and 79.4 ps,
+       although the router used the layers that the estimate assumes.
+     - high
+     - The tree stage shapes no such net: a split net that carries a gate or the mux spans at most 60 um, the
+       mux's tap weighs distance with repeaters, a gate's first buffer stands beside it, and the transition
+       repair runs before the delay chains (section Clock tree, Clock transition).
+     - run record r28 (rh1's nets on three parasitics; trials t1 to t3; rehearsal)
+   * - R40
+     - The test modes' hold repairs spend func setup: in r27e the capture session's BUFx2 on ``out_ready`` took
+       the port's path to the output FIFO's entry gates from +30.8 to +2.6 ps at SS; in r23 the same sessions at
+       the tree stage left func setup at -51.4 ps where the estimate read -3.6 ps before them.
+     - high
+     - As R34.
+     - run r28
+   * - R41
+     - The ECO's rounds judged every figure by its absolute value, so a layout that came in over a limit that
+       the ECO does not repair (rh1's clock nets over 60 ps) made every round broken, and a figure that got
+       worse inside its limit went unjudged; and the rounds read Liberty's slew limit at clock pins, not the
+       constraints' clock transition.
+     - medium
+     - Round 0 measures the ECO's input layout; each figure of a round is judged against the layout that the
+       round started from, and func setup against the input layout; the clock transition is judged by the
+       own clock script.
+     - ``make eco-rounds-cases`` (clock_still_over, clock_over_worse, slew_still_over) and run r28

@@ -860,11 +860,37 @@ the two BUFx24 at the clk port and the clock mux.
 
 Routed and extracted (run r27, rh1), the same tree spreads the flops 58.5 ps at SS and 48.5 ps at FF, within
 3 ps of its tree stage, and every macro clocks early at both corners. Three nets, though, read 73 to 84 ps at
-SS once routed: the input net of a gate clone of the fill controller (106.7 um, 6 loads), the clock mux's
-test input (107.3 um from its tap) and that gate clone's own output, which drives 30 um to a BUFx24. The
-estimate reads long clock nets up to 25 ps faster than they route, so the tree stage must repair to a
-target below 60 ps by that much, or bound the span of a clock net, and the clock mux's tap must weigh its
-distance. That is not yet in the flow.
+SS once routed: the input net of a gate clone of the fill controller (106.7 um, 6 loads, 84.2 ps), the clock
+mux's test input (107.3 um from its tap, 79.4 ps) and that gate clone's own output, which drives 30 um to a
+BUFx24 (74.9 ps).
+
+Run record r28 compares each clock net of rh1 on the placement estimate, on a global route of its final
+netlist and on sign-off's extraction. The router puts the long clock nets on M5 and M6, the layers that the
+estimate assumes (over the 28 nets whose pins span 60 um or more, the extracted resistance is 20.8 ohm/um at
+the median, vias included, and the capacitance 0.164 fF/um, against 19.3 ohm/um and 0.172 fF/um for M5), so
+no layer setting is at fault. The tree builder's own nets read within -9.7 to +13.2 ps of their estimate
+once routed. The nets that read fast are the ones that the tree stage itself shaped (another split net,
+of buffers alone, read 21.4 ps over its estimate but stayed at 46.7 ps):
+
+* The gate clone had been raised one level, onto a net that the transition repair had split, 43 um west
+  of that net's driver and away from its other loads. The net's pins spanned 106.7 um, its route took 149.5
+  um, and its far end read 84.2 ps against 43.7 ps estimated (52.2 ps on the global route).
+* The clock mux's test input hung on the net whose arrival was closest to its target, 107 um away (79.4 ps
+  routed against 56.0 ps estimated).
+* The gate clone's output drove its first buffer 30 um away, with the clone's own slow input edge behind it.
+
+The tree stage now treats each of these at its cause (``flow/cts_post.tcl``). A net that the transition
+repair split and that carries a clock gate or the clock mux may span at most 60 um (``CLOCK_NET_SPAN_UM``),
+the span of a leaf's flops, or it is split again; and the repair runs once more right after the late gates are
+raised, before the delay chains, so that they balance the tree as it stays. The clock mux's test input takes
+its tap by arrival and distance together: a wire longer than 60 um gets BUFx12 repeaters along its way, each
+counted as one tree level, and BUFx2 delay buffers beside the mux take up what the tap is early. A gate that
+drives a single buffer over the transition gets that buffer beside it, so that the weak gate drives the short
+wire. Bounding every split net, gated or not, was tried first (trial t1) and made 38 twins against 7. Run on
+the same placement before the delay chains were moved (trial t2), the split left other gates behind the split
+net 26 ps early. In trial t3 the tree stage spread the flops 55.7 ps at SS and 44.4 ps at FF on the estimate
+(rh1's tree stage: 55.7 and 47.3 ps), with 9 more clock buffers than rh1's: 3 twins, the mux's repeater and
+5 more delay buffers.
 
 Hold cells
 ----------

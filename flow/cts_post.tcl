@@ -813,7 +813,7 @@ estimate_parasitics -placement
 # own tree add the delay from the mux's functional input to the register port's flops.
 # The target lies near the top of the tree, whose nets are far from the mux: in r27 the input hung on
 # a net 107 um away and read 79.4 ps at SS once routed, 56 ps at the tree stage. So a wire longer than
-# CLOCK_NET_SPAN_UM gets BUFx24 repeaters along its way, each counted as one tree level (about 30 ps),
+# CLOCK_NET_SPAN_UM gets BUFx12 repeaters along its way, each counted as one tree level (about 30 ps),
 # and BUFx2 delay buffers beside the mux take up what the tap is early.
 proc mean_arrival {pins} {
   set total 0.0
@@ -869,7 +869,8 @@ set tap_net [[$tap findITerm Y] getNet]
 set mux_input [$mux_inst findITerm A1]
 $mux_input connect $tap_net
 lassign [$tap getLocation] tap_x tap_y
-set repeater_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+# A repeater drives one mux pin, and BUFx24 spent 0.017 mW of clock power on it in trial t3.
+set repeater_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 for {set k 1} {$k <= $repeaters} {incr k} {
   set name "u_reg_clock_mux_repeat$k"
   set repeater [odb::dbInst_create $block $repeater_master $name]

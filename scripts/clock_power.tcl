@@ -117,12 +117,20 @@ set left [dict create]
 set clock_pins 0
 set clock_left [dict create]
 set examples {}
+# POWER_INSTANCES names a file for each clock-network instance's power, to compare two trees
+set listing ""
+if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES) ne ""} {
+  set listing [open $::env(POWER_INSTANCES) w]
+}
 foreach instance [sta::network_leaf_instances] {
   set power [sta::instance_power $instance $scene]
   set total [lmap sum $total part $power {expr {$sum + $part}}]
   set master [get_property $instance ref_name]
   if {[dict exists $network [get_full_name $instance]]} {
     set clock_power [expr {$clock_power + [lindex $power 3]}]
+    if {$listing ne ""} {
+      puts $listing [format "%s %s %.4e" [get_full_name $instance] $master [lindex $power 3]]
+    }
     if {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       incr buffers
     } elseif {[string match ICG* $master]} {
@@ -157,6 +165,9 @@ foreach instance [sta::network_leaf_instances] {
   }
 }
 
+if {$listing ne ""} {
+  close $listing
+}
 if {$annotated == 0} {
   fail "activity $::env(POWER_ACTIVITY) annotates no pin of $::env(POWER_DB)"
 }
