@@ -879,18 +879,23 @@ of buffers alone, read 21.4 ps over its estimate but stayed at 46.7 ps):
   routed against 56.0 ps estimated).
 * The gate clone's output drove its first buffer 30 um away, with the clone's own slow input edge behind it.
 
-The tree stage now treats each of these at its cause (``flow/cts_post.tcl``). A net that the transition
-repair split and that carries a clock gate or the clock mux may span at most 60 um (``CLOCK_NET_SPAN_UM``),
-the span of a leaf's flops, or it is split again; and the repair runs once more right after the late gates are
-raised, before the delay chains, so that they balance the tree as it stays. The clock mux's test input takes
-its tap by arrival and distance together: a wire longer than 60 um gets BUFx12 repeaters along its way, each
-counted as one tree level, and BUFx2 delay buffers beside the mux take up what the tap is early. A gate that
-drives a single buffer over the transition gets that buffer beside it, so that the weak gate drives the short
-wire. Bounding every split net, gated or not, was tried first (trial t1) and made 38 twins against 7. Run on
-the same placement before the delay chains were moved (trial t2), the split left other gates behind the split
-net 26 ps early. In trial t3 the tree stage spread the flops 55.7 ps at SS and 44.4 ps at FF on the estimate
-(rh1's tree stage: 55.7 and 47.3 ps), with 9 more clock buffers than rh1's: 3 twins, the mux's repeater and
-5 more delay buffers.
+The tree stage now treats each of these at its cause (``flow/cts_post.tcl``). A late gate that is raised
+one level but stands more than 30 um (half of ``CLOCK_NET_SPAN_UM``, the span of a leaf's flops) from the
+driver of the net above takes a BUFx12 beside that driver, on the same input, so that the long wire hangs on
+a buffer of its own that drives one pin. The transition repair runs once more right after the raise, before
+the delay chains, so that they balance the tree as it stays, and a net that it split and that carries a gate
+or the clock mux may span at most 60 um. The clock mux's test input takes its tap by arrival and distance
+together: a wire longer than 60 um gets BUFx12 repeaters along its way, each counted as one tree level, and
+BUFx2 delay buffers beside the mux take up what the tap is early. A gate that drives a single buffer over the
+transition gets that buffer beside it, so that the weak gate drives the short wire.
+
+The trials on r23's placement (run record r28) came to this in four steps. Bounding every split net, gated
+or not, made 38 twins against rh1's 7 (t1). Bounding only split nets with a gate, after the delay chains,
+left the gates behind the split net 26 ps early (t2). Moving that repair before the delay chains balanced the
+tree (t3: 55.7 ps of skew at SS and 44.4 ps at FF on the estimate, against 55.7 and 47.3 ps for rh1's tree
+stage) but split the net twice and stretched the net above it, which read 68.0 ps at global route, and its
+three twins and the mux's BUFx24 repeater cost 0.054 mW of clock power at the tree stage, more than half of
+the 0.104 mW left under 10.70 mW. The raise onto a buffer of its own (t5) replaces those splits.
 
 Hold cells
 ----------

@@ -355,6 +355,12 @@ proc delay_gate {gate count {pin_name CLK}} {
 # buffer that drives it, where it adds one small pin to a net that already carries that buffer. It may
 # then land early, and the delay chains below take it back. In r14, without this step, the bank pairs'
 # request registers stayed 49 ps late and one of them missed sign-off's port skew.
+# A gate farther than half CLOCK_NET_SPAN_UM from that net's driver takes a BUFx12 beside that driver
+# instead, on the same input, so that the long wire hangs on a buffer of its own, which drives one pin. In r27 a raised gate
+# clone 43 um from the net's driver stretched the net to 107 um and read 84.2 ps at SS once routed, and in
+# trial t3 splitting that net afterwards stretched the net above it to 68 ps at global route.
+set ::raise_twins 0
+set ::raise_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set raised 0
 for {set round 0} {$round < 4} {incr round} {
   lassign [branch_arrivals] ungated gated
@@ -364,12 +370,28 @@ for {set round 0} {$round < 4} {incr round} {
     if {[mean $arrivals] - $target <= 20.0} {
       continue
     }
-    set clock_input [[$block findInst $gate_name] findITerm CLK]
+    set gate_inst [$block findInst $gate_name]
+    set clock_input [$gate_inst findITerm CLK]
     set driver [driver_of [$clock_input getNet]]
     if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
       continue
     }
     set parent [[$driver findITerm A] getNet]
+    set above [driver_of $parent]
+    lassign [$gate_inst getLocation] gate_x gate_y
+    if {$above ne "" && [string match "BUF*" [[$above getMaster] getName]]} {
+      lassign [$above getLocation] above_x above_y
+      if {abs($gate_x - $above_x) + abs($gate_y - $above_y) > $::env(CLOCK_NET_SPAN_UM) / 2 * $dbu} {
+        set twin [odb::dbInst_create $block $::raise_master "[$above getName]_raise[incr ::raise_twins]"]
+        set twin_net [odb::dbNet_create $block "[$twin getName]_clk"]
+        $twin_net setSigType CLOCK
+        [$twin findITerm A] connect [[$above findITerm A] getNet]
+        [$twin findITerm Y] connect $twin_net
+        $twin setLocation $above_x $above_y
+        $twin setPlacementStatus PLACED
+        set parent $twin_net
+      }
+    }
     $clock_input disconnect
     $clock_input connect $parent
     incr moved
@@ -380,7 +402,7 @@ for {set round 0} {$round < 4} {incr round} {
   }
   estimate_parasitics -placement
 }
-utl::info FLW 955 "$raised moves of late clock gates one level up their tree"
+utl::info FLW 955 "$raised moves of late clock gates one level up their tree, $::raise_twins of them on a twin of the driver above"
 
 # A raised gate can stretch the net above it: in r27 a gate clone raised onto a split net 43 um from its
 # driver made that net 107 um long. The repair runs again before the delay chains, so that they balance
