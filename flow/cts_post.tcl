@@ -356,9 +356,10 @@ proc delay_gate {gate count {pin_name CLK}} {
 # then land early, and the delay chains below take it back. In r14, without this step, the bank pairs'
 # request registers stayed 49 ps late and one of them missed sign-off's port skew.
 # A gate farther than half CLOCK_NET_SPAN_UM from that net's driver takes a BUFx12 beside that driver
-# instead, on the same input, so that the long wire hangs on a buffer of its own, which drives one pin. In r27 a raised gate
-# clone 43 um from the net's driver stretched the net to 107 um and read 84.2 ps at SS once routed, and in
-# trial t3 splitting that net afterwards stretched the net above it to 68 ps at global route.
+# instead, on the same input, so that the long wire hangs on a buffer of its own, which drives one pin.
+# In r27 a raised gate clone 43 um from the net's driver stretched the net to 107 um and read 84.2 ps at
+# SS once routed, and in trial t3 splitting that net afterwards stretched the net above it to 68 ps at
+# global route.
 set ::raise_twins 0
 set ::raise_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set raised 0
@@ -402,7 +403,7 @@ for {set round 0} {$round < 4} {incr round} {
   }
   estimate_parasitics -placement
 }
-utl::info FLW 955 "$raised moves of late clock gates one level up their tree, $::raise_twins of them on a twin of the driver above"
+utl::info FLW 955 "$raised moves of late clock gates one level up their tree, $::raise_twins of them on a BUFx12 of their own"
 
 # A raised gate can stretch the net above it: in r27 a gate clone raised onto a split net 43 um from its
 # driver made that net 107 um long. The repair runs again before the delay chains, so that they balance
@@ -953,7 +954,7 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 source $::env(PROJECT_ROOT)/flow/setup_bars.tcl
-report_hold_left $::env(HOLD_SLACK_MARGIN)
+report_hold_left $::env(HOLD_SLACK_MARGIN) $::env(CORNERS)
 write_setup_bars $::env(RESULTS_DIR)/setup_bars_cts.txt
 set hold_buffers 0
 foreach inst [$block getInsts] {

@@ -181,7 +181,7 @@ if {$mode eq "func"} {
   repair_timing -hold -hold_margin $margin -max_buffer_percent 5 -verbose
   release_setup_bars $barred
 }
-report_hold_left $margin
+report_hold_left $margin {ss tt ff}
 set resized 0
 foreach inst [$block getInsts] {
   if {[dict exists $placed [$inst getName]] &&

@@ -76,19 +76,21 @@ proc release_setup_bars {marked} {
   }
 }
 
-proc report_hold_left {margin_ps} {
-  set paths [find_timing_paths -path_delay min -slack_max $margin_ps -sort_by_slack \
-    -group_path_count 1000 -endpoint_path_count 1]
+# Without -scenes the search reads one scene only, so each is searched on its own.
+proc report_hold_left {margin_ps scenes} {
   set ends [dict create]
-  foreach path $paths {
-    set name [get_full_name [$path pin]]
-    if {![dict exists $ends $name]} {
-      dict set ends $name [sta::time_sta_ui [$path slack]]
+  foreach scene $scenes {
+    foreach path [find_timing_paths -path_delay min -scenes $scene -slack_max $margin_ps -sort_by_slack \
+        -group_path_count 1000 -endpoint_path_count 1] {
+      set name "[get_full_name [$path pin]] at $scene"
+      if {![dict exists $ends $name]} {
+        dict set ends $name [sta::time_sta_ui [$path slack]]
+      }
     }
   }
   utl::info FLW 1114 "[dict size $ends] endpoints left under $margin_ps ps of hold"
   set shown 0
-  dict for {name slack} $ends {
+  foreach {name slack} [concat {*}[lsort -real -index 1 [lmap {name slack} $ends {list $name $slack}]]] {
     if {[incr shown] > 30} {
       break
     }

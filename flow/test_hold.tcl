@@ -65,7 +65,7 @@ if {$mode eq "func"} {
   repair_timing_helper -hold -max_buffer_percent 35
   release_setup_bars $barred
 }
-report_hold_left $::env(HOLD_SLACK_MARGIN)
+report_hold_left $::env(HOLD_SLACK_MARGIN) {slow typical fast}
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
