@@ -318,7 +318,8 @@ Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwis
        judge the constraints' clock-path limit, so our clock script holds it.
      - trial k4 of run record r24 (59.4 ps at the slowest pin at SS), ``make own-clocks-slew-tiny``, and run
        r27 (skew 58.5 ps at SS and 48.5 ps at FF on the extracted layout, every macro early at both corners,
-       but three routed clock nets at 73 to 84 ps), so the row stays open
+       but three routed clock nets at 73 to 84 ps) and run r28 (three nets at 60.7 to 64.1 ps), so the row
+       stays open
    * - R32
      - The gated branches were balanced to a window, not to a target: a gate was raised one tree level (about
        35 ps at SS) when its flops landed more than 20 ps late and delayed when more than 10 ps early, so the
@@ -347,7 +348,8 @@ Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwis
      - The test modes keep their own period. Each func repair writes the nets whose func setup at SS is under
        one BUFx2 and a margin (45 ps), and the test-mode sessions keep their hold buffers off those nets alone
        (*Tenon-CWF specification*, section Clock tree, Hold margins).
-     - run r28 (tree stage and global route of t2 and t3, rehearsal)
+     - run r28 (t5 barred 59 nets at the tree stage and 372 at global route; the rehearsal's ECO kept func
+       setup at SS from +37.81 to +37.79 ps)
    * - R35
      - The func hold session can spend the setup too: ``SETUP_SLACK_MARGIN`` was 0 and an HB4xp67 is about 94 ps
        at SS, so a func repair of endpoints that capture no longer repairs could take setup from +29.43 ps to
@@ -363,7 +365,7 @@ Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwis
      - high
      - A routed rehearsal on r23's placement with the new tree, the changed ECO and sign-off lands with those
        changes, and the release run comes after it.
-     - run r28
+     - run r28 (two ECO rounds on a routed extraction, sign-off OPEN on the rtl row alone)
    * - R37
      - The trials' clock power cannot resolve the headroom: 0.10 mW is left under 10.70 mW, the trials read
        ``report_power`` at TT with the default activity (12.26 mW on r23 against sign-off's 10.61), and the same
@@ -371,14 +373,15 @@ Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwis
      - medium
      - One script (``scripts/clock_power.tcl``) measures rh1 and each trial at one stage with sign-off's
        activity, and rh1 is measured twice to bound the drift.
-     - run r28
+     - run r28 (rh1: 10.5964 mW against sign-off's 10.5962 on the final layout, 10.6459 mW twice at the tree
+       stage; t3 +0.054 mW, rejected; t5 +0.012 mW)
    * - R38
      - The release gate waived the clock transition on the strength of a figure that was r23b's, while the
        requirements have ``make signoff`` fail where a clock-path slew is over the constraints' limit.
      - medium
      - Release 1.1 is cut only when ``make own-clocks`` passes in every mode and corner; a miss stays pending
        with its figure.
-     - the release gate (*Tenon-CWF release notes*) and run r28
+     - run r28, whose layout fails ``make own-clocks`` at SS, so no release was cut from it
    * - R39
      - The placement estimate reads some long clock nets fast: on rh1 a split clock net ending at a raised gate
        clone read 43.7 ps at the tree stage and 84.2 ps extracted, the clock mux's test input 56.0 and 79.4 ps,
@@ -387,14 +390,15 @@ Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwis
      - The tree stage shapes no such net: a split net that carries a gate or the mux spans at most 60 um, the
        mux's tap weighs distance with repeaters, a gate's first buffer stands beside it, and the transition
        repair runs before the delay chains (section Clock tree, Clock transition).
-     - run record r28 (rh1's nets on three parasitics; trials t1 to t3; rehearsal)
+     - run record r28 (rh1's nets on three parasitics, trials t1 to t8, rehearsal: slowest clock pin at SS
+       64.1 ps against rh1's 84.2, three nets still over 60 ps), so the row stays open
    * - R40
      - The test modes' hold repairs spend func setup: in r27e the capture session's BUFx2 on ``out_ready`` took
        the port's path to the output FIFO's entry gates from +30.8 to +2.6 ps at SS; in r23 the same sessions at
        the tree stage left func setup at -51.4 ps where the estimate read -3.6 ps before them.
      - high
      - As R34.
-     - run r28
+     - run r28 (sign-off on r28e: func setup +37.57 ps at SS)
    * - R41
      - The ECO's rounds judged every figure by its absolute value, so a layout that came in over a limit that
        the ECO does not repair (rh1's clock nets over 60 ps) made every round broken, and a figure that got

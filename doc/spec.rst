@@ -897,6 +897,20 @@ stage) but split the net twice and stretched the net above it, which read 68.0 p
 three twins and the mux's BUFx24 repeater cost 0.054 mW of clock power at the tree stage, more than half of
 the 0.104 mW left under 10.70 mW. The raise onto a buffer of its own (t5) replaces those splits.
 
+Routed from t5's tree (run r28, before its ECO), the layout's flops spread 56.0 ps at SS and 48.1 ps at FF,
+no clock pin is over 60 ps at TT or FF, and the slowest pin at SS reads 64.1 ps against rh1's 84.2 ps. Three
+nets still read over 60 ps at SS: the gate clone's output (64.1 ps, 50.9 ps at the tree stage, because the
+rule that puts a gate's single buffer beside it acts only on a net already over the transition), the tree
+builder's ``clknet_4_5_0_clk_regs`` (61.3 ps, 94 um, at 59.4 ps on the estimate the slowest net of the tree
+stage) and ``clknet_1_1_0_clk`` (60.7 ps, 50.1 ps estimated), which carries the raised gate's BUFx12. The
+limit is therefore not yet met. Two further trials on the same placement did not settle it: moving every
+gate's single first buffer beside it (t6) took the clone's output net to 21.7 ps at global route, but the
+94 um net then read 87.6 ps there; and a tree-stage target of 45 ps on nets of 70 um or more (t7), or of 50 ps
+on such nets driven by a buffer (t8), split the clk port's first BUFx24, buffered the port again and moved the
+flops' mean at FF from 217 to 401 ps (t8). What routing adds to a long tree net
+at SS (up to 14.5 ps on the tree builder's own nets, r27 and r28) is still to be held at the tree stage
+without buffering the port or spending the clock power.
+
 Hold cells
 ----------
 

@@ -62,6 +62,12 @@ r27   6be727b   2       tree stage to      +29.4     0.0         -2.7    0      
 r27e  aca503c   2       ECO on rh1,        +2.6      0.0         +6.4    n/a       0      24,240
                         sign-off OPEN
                         (rtl)
+r28   4599652   2       tree trials t1-t8  +36.5     0.0         -5.6    0         0      24,240
+                        on r23 placement;
+                        t5 to sign-off
+r28e  4599652   2       ECO on r28 (2      +37.6     0.0         +8.0    n/a       0      24,240
+                        rounds), sign-off
+                        OPEN (rtl)
 ====  ========  ======  =================  ========  ==========  ======  ========  =====  ============
 
 From r10 on the figures are sign-off's, on extracted parasitics; before that they are the flow's own view.
