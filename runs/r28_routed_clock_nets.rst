@@ -205,7 +205,7 @@ ps at FF, TT and FF within the transition), ``own-passthrough`` FAIL (146 of 288
 height, the best figure so far, against 159 on r23e), ``own-floorplan`` PASS (52.94% utilization; the first
 attempt failed because the rehearsal's results folder, copied from r23b from the placement on, lacked
 ``1_synth.odb``, which was then copied in), ``own-pins``, ``own-vt`` and ``own-reset`` PASS, and
-``own-scan`` had not finished when this record was written. ``own-reset-rtl`` and ``own-rtl-synth`` do not read the layout and were not run.
+``own-scan`` PASS (8 chains of 1,280 and 1,281 flops, 2,578 shift cycles at 100 MHz, no wrong bit). ``own-reset-rtl`` and ``own-rtl-synth`` do not read the layout and were not run.
 
 What failed or went unchecked
 -----------------------------
