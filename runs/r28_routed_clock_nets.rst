@@ -198,14 +198,15 @@ kept setup above 33.8 ps, and its capture sessions barred 19 nets whose func set
 added two buffers elsewhere. At global route the flow's own sessions barred 372 nets and func setup at SS
 read +22.81 ps after them (rh1: +5.53 ps).
 
-Own checks on r28e, run as ``make signoff`` runs them, each on its own: ``own-clocks`` FAIL at SS in every mode
-on the clock transition alone (the three nets of the flow's layout, unchanged by the ECO; skew 56.0 ps at SS
-and 48.1 ps at FF, latest flop 366.7 ps, macros 9.1 to 54.2 ps before the flops' mean at SS and 1.6 to 32.4
+Own checks on r28e, run as ``make signoff`` runs them, each on its own: ``own-clocks`` FAIL at SS in every
+mode on the clock transition alone (the three nets of the flow's layout, unchanged by the ECO; skew 56.0 ps at
+SS and 48.1 ps at FF, latest flop 366.7 ps, macros 9.1 to 54.2 ps before the flops' mean at SS and 1.6 to 32.4
 ps at FF, TT and FF within the transition), ``own-passthrough`` FAIL (146 of 288 bits leave the bank row's
 height, the best figure so far, against 159 on r23e), ``own-floorplan`` PASS (52.94% utilization; the first
 attempt failed because the rehearsal's results folder, copied from r23b from the placement on, lacked
-``1_synth.odb``, which was then copied in), ``own-pins``, ``own-vt`` and ``own-reset`` PASS, and
-``own-scan`` PASS (8 chains of 1,280 and 1,281 flops, 2,578 shift cycles at 100 MHz, no wrong bit). ``own-reset-rtl`` and ``own-rtl-synth`` do not read the layout and were not run.
+``1_synth.odb``, which was then copied in), ``own-pins``, ``own-vt`` and ``own-reset`` PASS, and ``own-scan``
+PASS (8 chains of 1,280 and 1,281 flops, 2,578 shift cycles at 100 MHz, no wrong bit). ``own-reset-rtl`` and
+``own-rtl-synth`` do not read the layout and were not run.
 
 What failed or went unchecked
 -----------------------------
