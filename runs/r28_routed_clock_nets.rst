@@ -125,17 +125,17 @@ as ``make eco-rounds`` runs it, without sign-off's report on its source (sign-of
 edits ran; the report serves them for early port registers and routing markers, and on this layout its port
 registers and routing passed).
 
-Sign-off on the flow's layout gave SIGNOFF FAIL on slack alone, with the rtl ``tool:`` row open: hold -5.59
-ps at FF in every mode, on 3 endpoints of the warp unit (``u_warp_unit.pending[0]`` from
-``target_column[7]``). Setup at SS was +36.49 ps (rh1: +29.43 ps), power 64.46 mW with 10.61 mW in the clock
-(rh1: 64.49 and 10.60 mW), clock skew 53.4 ps, port skew 31.0 ps, clock slew at register pins 46.9 ps at TT,
-worst data slew 296.1 ps at SS, and the electrical check passed. ``scripts/eco_needed.py`` sent the layout
-to the ECO on the verdict and on hold under 5 ps. The own clock check on it: flops spread 56.0 ps at SS and
-48.1 ps at FF, the latest at 366.6 ps, every macro before the flops' mean, and the clock transition failed at
-SS alone, on three nets: the gate clone's output (64.1 ps at ``clkbuf_0_u_fill_ctrl.pack_clk_clone1/A``),
-``clknet_4_5_0_clk_regs`` (61.3 ps) and ``clknet_1_1_0_clk`` (60.7 ps). ``clknet_4_5_0_clk_regs`` had read 52.7 ps at
-global route, and rh1's detailed route had lowered the same net by 6.9 ps; here it rose by 8.6 ps, so a
-global-route reading of a long net near the limit does not bound its routed transition either.
+Sign-off on the flow's layout gave SIGNOFF FAIL on slack alone, with the rtl ``tool:`` row open: hold -5.59 ps
+at FF in every mode, on 3 endpoints of the warp unit (``u_warp_unit.pending[0]`` from ``target_column[7]``).
+Setup at SS was +36.49 ps (rh1: +29.43 ps), power 64.46 mW with 10.61 mW in the clock (rh1: 64.49 and 10.60
+mW), clock skew 53.4 ps, port skew 31.0 ps, clock slew at register pins 46.9 ps at TT, worst data slew 296.1
+ps at SS, and the electrical check passed. ``scripts/eco_needed.py`` sent the layout to the ECO on the verdict
+and on hold under 5 ps. The own clock check on it: flops spread 56.0 ps at SS and 48.1 ps at FF, the latest at
+366.6 ps, every macro before the flops' mean, and the clock transition failed at SS alone, on three nets: the
+gate clone's output (64.1 ps at ``clkbuf_0_u_fill_ctrl.pack_clk_clone1/A``), ``clknet_4_5_0_clk_regs`` (61.3
+ps) and ``clknet_1_1_0_clk`` (60.7 ps). ``clknet_4_5_0_clk_regs`` had read 52.7 ps at global route, and rh1's
+detailed route had lowered the same net by 6.9 ps; here it rose by 8.6 ps, so a global-route reading of a long
+net near the limit does not bound its routed transition either.
 
 The ECO's round 0 measured the flow's layout in 11 min (timing 153 to 210 s and clock checks 56 to 110 s a
 mode). Round 1:
