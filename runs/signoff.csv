@@ -3,17 +3,17 @@ tenon_cwf,bench_tile_cycles,1536
 tenon_cwf,bench_tile_latency_p1,564
 tenon_cwf,bench_tile_latency_p2,1076
 tenon_cwf,bench_tile_latency_p3,1588
-tenon_cwf,cell_area_um2,8592.87
+tenon_cwf,cell_area_um2,8524.62
 tenon_cwf,core_area_um2,24240.4
 tenon_cwf,die_area_um2,25624.5
 tenon_cwf,die_aspect,1.4004
 tenon_cwf,excepted_endpoints,602
 tenon_cwf,exceptions,10
-tenon_cwf,hold_slack_ns,-0.000832
+tenon_cwf,hold_slack_ns,0.007562
 tenon_cwf,max_delays_ns,1
 tenon_cwf,period_ns,1
-tenon_cwf,power_mw,64.9196
-tenon_cwf,setup_slack_ns,0.019347
+tenon_cwf,power_mw,64.4883
+tenon_cwf,setup_slack_ns,0.041128
 tenon_cwf,synth_cells,48828
 tenon_cwf,timed_endpoints,64767
-tenon_cwf,wire_length_um,372408
+tenon_cwf,wire_length_um,367654
