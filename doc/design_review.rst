@@ -10,8 +10,8 @@ while the interfaces between the units were fixed. All of these were settled in 
 RTL was written. R15 was found later by a simulation and fixed in the specification and the RTL. R16 to R21 were found in
 the layout runs and fixed in the flow. R22 to R26 came from a reading of the plan for release 1.1 against the
 flow scripts and the run records, R27 to R33 from a reading of the plan for its second round and from run r23e, and R34 to R41 from a reading
-of the plan for its third round and from runs r27 and r27e, and R42 to R46 from a reading of the plan for its
-fourth round and from run r28.
+of the plan for its third round and from runs r27 and r27e, R42 to R46 from a reading of the plan for its
+fourth round and from run r28, and R47 to R51 from a reading of the plan for the release run of 1.1.
 
 Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwise.
 
@@ -418,7 +418,8 @@ Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwis
      - high
      - The tree stage stays as rehearsed in r28, and the ECO repairs the clock nets on the routed layout
        (section Clock transition), with a margin of 11 ps under the limit for the nets that it routes again.
-     - run r29 (the ECO's clock round on r28's layout), trial c3 and run r29b (``make own-clocks`` passes)
+     - run r29 (the ECO's clock round on r28's layout), trial c3 and run r29b (``make own-clocks`` passes),
+       and run r30e, the clock round's first whole run in ``make signoff`` (every clock pin within 51.9 ps at SS)
    * - R43
      - The ECO's clock step saw only register and macro clock pins, at Liberty's 320 ps through
        ``report_check_types``, and ``scripts/eco_needed.py`` had no clock reason, so a layout like r28e (OPEN,
@@ -427,8 +428,8 @@ Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwis
      - ``make signoff`` writes the clock checks of the flow's layout (``make eco-clock-logs``) and a pin over
        the clock transition in any mode and corner sends the layout to the ECO; the clock round and the leaf
        move read every clock-network pin from the clock script's slew lists.
-     - ``make eco-needed-cases`` (clock_over, clock_log_missing) and run r29 (the clock reasons printed on
-       r28's layout)
+     - ``make eco-needed-cases`` (clock_over, clock_log_missing), run r29 (the clock reasons printed on
+       r28's layout) and run r30 (the same reasons printed inside ``make signoff``)
    * - R44
      - A broken clock edit throws away the hold repair: sharing a round with the hold repair, a clock edit that
        leaves one pin at 60.1 ps breaks the round, and with every round broken the hold repair is lost.
@@ -448,7 +449,8 @@ Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwis
        the net above does not grow; another BUFx24 gets a twin on the same input with half the loads; each
        step is predicted on its global route and priced in clock power against the 0.09 mW left.
      - run r29 (a twin on a net with two loads left its far load at 62.8 ps at SS and 60.2 ps at TT), trial c3
-       (the move in its place) and run r29b (every clock pin within 51.9 ps at SS after the hold round)
+       (the move in its place), run r29b (every clock pin within 51.9 ps at SS after the hold round) and run
+       r30e (the same repairs in ``make signoff``)
    * - R46
      - The listing rule counted a rerun as an attempt and had no bound: a release run that rebuilds the same
        tree reads the same 61.3 ps, and an edge of 80 ps at SS shaped by a cell reads about 59 ps at TT.
@@ -456,4 +458,49 @@ Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwis
      - Release 1.1 is cut only when ``make own-clocks`` passes, with one exception: after the rehearsal's
        attempt with a repair that acts on each net, a miss at SS alone, no pin over 64.1 ps, TT and FF
        within 60 ps and every other condition met, listed with its figure and a row here.
-     - the release run (not yet made)
+     - run r30e: ``make own-clocks`` passes in every mode and corner (51.9 ps at most at SS), so the
+       exception was not needed
+   * - R47
+     - The second build cannot repeat the ECO. A build "through the GDS" ends at the flow's final stage, and the
+       ECO runs only inside ``make signoff``, on sign-off's activity and port files, which exist only where a
+       sign-off ran. A sign-off and the ECO in the second clone would put it near six hours.
+     - high
+     - The second build claims a repeat through the flow's GDS. Where that GDS is identical, ``make
+       eco-rounds`` runs in the second clone on the release run's sign-off files, and otherwise the record
+       says that the ECO's repeat was not run.
+     - run r30b: the same databases as r30 from synthesis to ``6_final.odb`` (its SPEF and GDS differ only in
+       their date stamps), and ``make eco-rounds`` on r30's sign-off files gave r30's rounds and ECO layout
+       database for database
+   * - R48
+     - The release run ends at the landing deadline: the stage times of r28 and r29 add to about 5 h 20 min,
+       and if the machine is replaced the next session finds the build gone and nothing of the run landed.
+     - high
+     - One background job runs ``make signoff``, then ``signoff run --release`` and ``make handoff`` whatever
+       the first returned; the run record is written as stages end and lands as it goes; a lost build means a
+       new release run.
+     - run r30: one job ran ``make signoff``, ``signoff run --release`` and ``make handoff``, and run record
+       r30 landed in two parts, the first after sign-off on the ECO's layout
+   * - R49
+     - Two 8-thread builds on 15 cores slow the release run: r27's detailed route at 15 threads on 15 cores took
+       50 min against 37 to 41 min.
+     - medium
+     - The second build runs under ``nice -n 19``, and no time is taken from it.
+     - run r30b, under ``nice -n 19``: r30's detailed route still took 45 minutes beside it, against 36
+       minutes for the same route in r28, so the second build slowed the release run by about 8 minutes
+   * - R50
+     - ``--release`` without an ``--out`` of its own empties the flow layout's sign-off folder, which holds func
+       setup before the ECO and the files that the ECO read; without ``-D results=`` it judges the flow's
+       layout; and no verdict was set for it.
+     - medium
+     - ``--release`` runs on the ECO's results with its own ``--out``. The cut needs it to fail on the rtl
+       ``tool:`` row alone, and the 5 ps bar on the ECO compares sign-off's func setup at SS on the two
+       layouts.
+     - run r30: ``--release`` on r30e, with its own ``--out``, failed on the rtl row alone; the flow layout's
+       sign-off folder kept func setup of +36.49 ps before the ECO, against +41.13 ps after it
+   * - R51
+     - The recorded figures never reach the repository: ``make signoff`` rewrites the clone's
+       ``runs/signoff.csv``, the checkout keeps r23e's setup of 0.019347 ns, and a later sign-off of the
+       same layout from the checkout fails the record check, as r29b did at 0.041128 ns.
+     - medium
+     - The clone's ``runs/signoff.csv`` is committed with the run record.
+     - run r30: its ``runs/signoff.csv`` is committed with run record r30

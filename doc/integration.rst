@@ -8,9 +8,9 @@ These notes give the chip team what it needs to place, connect, time and test th
 needs from the chip. Ports, registers and their behavior are specified in *Tenon-CWF interface*, and the
 floorplan is derived in *Tenon-CWF specification*, section Floorplan.
 
-Figures marked *run r17e* come from the run whose views are release 1.0: ``make signoff`` from a clean
-copy of commit 4002a3f, the ECO stage of commit 9f48dcf on its layout, and ``make handoff`` on the ECO's
-layout. Figures marked with an earlier run come from that run's sign-off and views.
+Figures marked *run r30e* come from the run whose views are release 1.1: ``make signoff`` from a clean
+clone of commit c3f4a03, which ends with the ECO's layout (r30e), and ``make handoff`` on that layout.
+Release 1.0 was run r17e. Figures marked with an earlier run come from that run's sign-off and views.
 
 Outline
 =======
@@ -42,16 +42,16 @@ west     M4     288    pt_in_data[255:0], pt_in_side[31:0]
 east     M4     288    pt_out_data[255:0], pt_out_side[31:0]
 =======  =====  =====  =============================================================================
 
-The pin placer spreads the north and south groups near the logic that they serve, so their positions come
-from the LEF and change from run to run. clk is the exception among them: the flow fixes it at the middle of the
-north edge (x = 94.716 um) from run r23 on, where release 1.0's views have it at the north-east corner, so a
-later release moves the point where the chip's clock tree must end. The pass-through pins do not move. Their heights are fixed in the
-committed pin-order file (``flow/tenon_cwf.pin_order``, copied into the hand-off), which the flow reads to
-place them and which our checks compare with the layout and the views. Bit i of pt_in and bit i of pt_out
-are at one height, from pt_in_data[0] at 5.676 um to pt_in_side[31] at 129.660 um, 0.432 um (nine M4
-tracks) apart. The neighbors on the west and east edges route their ends of the bus to the same heights, so
-the bus runs straight through. A change to the order or the heights is an edit of that file and must be
-agreed with both neighbors.
+The pin placer spreads the north and south groups near the logic that they serve, so their positions come from
+the LEF and change from run to run. clk is the exception among them: the flow fixes it at the middle of the
+north edge (x = 94.716 um) from run r23 on, as in release 1.1, where release 1.0's views have it at the
+north-east corner, so 1.1 moves the point where the chip's clock tree must end. The pass-through pins do not
+move. Their heights are fixed in the committed pin-order file (``flow/tenon_cwf.pin_order``, copied into the
+hand-off), which the flow reads to place them and which our checks compare with the layout and the views. Bit
+i of pt_in and bit i of pt_out are at one height, from pt_in_data[0] at 5.676 um to pt_in_side[31] at 129.660
+um, 0.432 um (nine M4 tracks) apart. The neighbors on the west and east edges route their ends of the bus to
+the same heights, so the bus runs straight through. A change to the order or the heights is an edit of that
+file and must be agreed with both neighbors.
 
 Power
 =====
@@ -68,22 +68,22 @@ VDD     M9     north-south  1.6         17      10.8
 VSS     M9     north-south  1.6         17      10.8
 ======  =====  ===========  ==========  ======  ======================================
 
-The specification allows a static drop of 2% of the supply per rail, 14 mV at 0.70 V, with the supply
-fed at the block's M9 pins, 3 mW per bank and each row copy at its timing view's 5.5 mW. That is the block's share only.
-The chip's grid from the bumps to these pins adds its own drop, which the chip must budget on top of the
+The specification allows a static drop of 2% of the supply per rail, 14 mV at 0.70 V, with the supply fed at
+the block's M9 pins, 3 mW per bank and each row copy at its timing view's 5.5 mW. That is the block's share
+only. The chip's grid from the bumps to these pins adds its own drop, which the chip must budget on top of the
 block's.
 
 =================================  ==========================================================
-figure                             run r17e
+figure                             run r30e
 =================================  ==========================================================
-power on the bench workload        65.3 mW, of which 35.3 mW in the ten SRAM macros and
-                                   10.8 mW in the clock tree
-static drop, VDD                   7.90 mV (1.13%), at a clock cell of the register tree
-static drop, VSS                   7.14 mV (1.02%), at a gated branch's root buffer beside it
+power on the bench workload        64.5 mW, of which 35.3 mW in the ten SRAM macros and
+                                   10.6 mW in the clock tree
+static drop, VDD                   5.84 mV (0.83%), at a clock buffer of the register tree
+static drop, VSS                   7.54 mV (1.08%), at the root buffer of a gated branch
 =================================  ==========================================================
 
-The block keeps 0.87% of its 2% for margin, so the chip's grid above it may take up to 0.87%
-without the total passing 2%.
+The block keeps 0.92% of its 2% for margin, so the chip's grid above it may take up to 0.92%
+without the total passing 2% (release 1.0: 0.87%).
 
 Clocks
 ======
@@ -107,22 +107,24 @@ that much earlier than to the neighbors' registers.
 ==========  ==========  ==========  ==========  ==============================================
 clock       SS          TT          FF          source
 ==========  ==========  ==========  ==========  ==============================================
-clk         313.5 ps    249.2 ps    212.5 ps    run r17e, the Liberty models' ``comment``
-reg_clk     192.3 ps    143.0 ps    114.4 ps    run r17e, the Liberty models' ``comment``
+clk         298.7 ps    233.6 ps    196.4 ps    run r30e, the Liberty models' ``comment``
+reg_clk     192.5 ps    146.0 ps    119.3 ps    run r30e, the Liberty models' ``comment``
 ==========  ==========  ==========  ==========  ==============================================
 
-Sign-off reports a later mean for clk on the same layout: 332.3 ps at SS, 260.9 ps at TT and 220.3 ps at FF
-in run r17e (run r16: 320.8, 250.3 and 210.7 ps, against the models' 305.3, 241.1 and 204.7 ps). Our constraints drive every input, clk included, through a BUFx4_ASAP7_75t_L, and sign-off counts
-the arrival from that buffer's input. The BUFx4, with its delay into the clk net and the slew that it gives
-the first clock buffer, adds 18.8 ps at SS, 11.7 ps at TT and 7.8 ps at FF in run r17e (15.5, 9.2 and 6.0 ps
-in r16, whose first clock buffers are different), which is the whole difference.
+Sign-off reports a later mean for clk on the same layout: 306.6 ps at SS, 239.1 ps at TT and 200.3 ps at FF
+in run r30e, 7.9, 5.5 and 3.9 ps later than the models. Our constraints drive every input, clk included,
+through a BUFx4_ASAP7_75t_L, and sign-off counts the arrival from that buffer's input. In run r17e, with clk
+at the north-east corner, the BUFx4 with its delay into the clk net and the slew that it gives the first clock
+buffer was the whole difference (18.8 ps at SS, 11.7 ps at TT and 7.8 ps at FF); for r30e the difference was
+not traced further.
 In the chip the last buffer of the chip's own tree takes the place of that BUFx4. A chip-level timer
 therefore adds its own arrival at the block's clock pin to the figures above, and must not add the BUFx4 on
 top. The models are written without the outside driver for the same reason.
 
 The models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs give the earliest and latest register
-instead (259.8 ps and 368.3 ps for a rising clk at SS in run r17e; 237.3 ps and 371.3 ps in run r16). A tree
-that balances the block to the latest register takes about 55 ps from the block's input budgets at SS.
+instead (247.5 ps and 339.1 ps for a rising clk at SS in run r30e; 259.8 ps and 368.3 ps in run r17e). A
+tree that balances the block to the latest register takes about 40 ps from the block's input budgets at SS
+(r17e: about 55 ps).
 
 Resets
 ======
@@ -171,8 +173,8 @@ because with several corners loaded the fast model would get the slow corner's d
 without the outside drivers, so the chip's own drivers apply, and with the SRAM macros' typical views. The
 ``comment`` of each model states the mean register clock arrival of that corner, counted from the clock pins
 like the arcs. In the views of run r15 and earlier, the TT session put the drivers back for the mode's SDC
-before it wrote its model, so that model alone had the BUFx4 on clk in every arc (about 11.6 ps) and in its mean
-arrival. The session now writes the SDC last.
+before it wrote its model, so that model alone had the BUFx4 on clk in every arc (about 11.6 ps) and in its
+mean arrival. The session now writes the SDC last.
 
 A model meets the budgets when, with T the period, U the uncertainty, L the mean arrival and D and O the
 outside delays:
@@ -182,15 +184,18 @@ outside delays:
 - clock-to-output at 5 fF + O\ :sub:`max` + U\ :sub:`setup` <= T + L at every output.
 
 ``scripts/check_handoff.py`` checks this for every port and corner. Its least margins on the views of run
-r17e, without OCV:
+r30e, without OCV:
 
 =======  ==============================  ==============================  ===============================
 corner   setup                           hold                            clock-to-output
 =======  ==============================  ==============================  ===============================
-SS       83.7 ps at out_ready            75.7 ps at reg_wdata[13]        199.3 ps at out_valid
-TT       202.0 ps at out_ready           51.5 ps at reg_wdata[13]        301.2 ps at out_valid
-FF       265.7 ps at out_ready           33.7 ps at reg_wdata[13]        360.4 ps at out_valid
+SS       96.1 ps at out_ready            86.1 ps at out_ready            204.0 ps at out_valid
+TT       217.1 ps at out_ready           54.7 ps at out_ready            317.3 ps at out_valid
+FF       283.6 ps at out_ready           34.5 ps at out_ready            353.5 ps at pt_out_data[26]
 =======  ==============================  ==============================  ===============================
+
+On the views of release 1.0 (run r17e) they were 83.7, 202.0 and 265.7 ps of setup at out_ready, 75.7, 51.5
+and 33.7 ps of hold at reg_wdata[13], and 199.3, 301.2 and 360.4 ps of clock-to-output at out_valid.
 
 We compared the rule with OpenROAD's own timing of run r15 in a session of each corner, with the derates
 removed and the timer's slacks moved from the reference register's arrival to the mean. Without outside
@@ -224,12 +229,13 @@ scan port has its clk arc.
 Pass-through bus
 ================
 
-pt_out_data and pt_out_side show the value that pt_in_data and pt_in_side had two rising edges of clk
-earlier, exactly. The bus has two register stages, one in a strip at each end of the bank row, no reset, and
-runs on through a core reset. Its value in the first two cycles after power-up is unknown. Between the
-stages each bit crosses the core on M6 over the banks, through one repeater in each bank pair's channel, in
-the row of its west flop (in run r17e the crossing stays in the row, but 162 of the 288 bits leave the row's
-height on the input stage, whose hold buffers spill out of the west strip; run r16: 283 bits). Its input budget is 550 ps and its output budget 500 ps, since the neighbors are far.
+pt_out_data and pt_out_side show the value that pt_in_data and pt_in_side had two rising edges of clk earlier,
+exactly. The bus has two register stages, one in a strip at each end of the bank row, no reset, and runs on
+through a core reset. Its value in the first two cycles after power-up is unknown. Between the stages each bit
+crosses the core on M6 over the banks, through one repeater in each bank pair's channel, in the row of its
+west flop (in run r30e the crossing stays in the row, but 146 of the 288 bits leave the row's height on the
+input stage, whose hold buffers spill out of the west strip; run r17e: 162 bits, run r16: 283). Its input
+budget is 550 ps and its output budget 500 ps, since the neighbors are far.
 
 Test
 ====
@@ -239,10 +245,10 @@ clocks the register port. In func mode test_mode and scan_en must be held at 0. 
 while scan_en is 1. Scan is full, and only the four flops of the two reset synchronizers are left out.
 
 ===============  ===================  ========================================================
-chain            flops, run r17e      ports
+chain            flops, run r30e      ports
 ===============  ===================  ========================================================
-0                1,280                scan_in[k] on the north edge, scan_out[k] on the south
-1 to 7           1,281
+5                1,280                scan_in[k] on the north edge, scan_out[k] on the south
+0 to 4, 6, 7     1,281
 ===============  ===================  ========================================================
 
 The kit's scan flop (SDFHx1) has only an inverted output, so every flop inverts. A bit shifted in at
@@ -293,12 +299,12 @@ rule above. The SDCs may use only SDC commands and name only ports and instances
 ``make handoff-faults`` plants a swapped pair of pass-through pins in the LEF, a missing setup arc in the SS
 model and an FF model taken from the SS session, and passes only when the check reports each of them.
 
-The views of runs r10, r16 and r17e were built by ``make handoff`` on those runs' layouts, with this
-cross-check passing (run r17e: 846 ports, 0 problems). Those of run r14 fail it at scan_in[0] (above), and those of run
-r15 at scan_out[0] in all three models, because r15's chain 0 ends on a reg_clk flop.
-The abstract as OpenROAD writes it obstructed M8 and M9 over the whole block, power pins included, and the
-models gave VDD and VSS as signal inputs. The hand-off script now removes those obstructions and declares the
-two pins as supply pins.
+The views of runs r10, r16, r17e, r23e and r30e were built by ``make handoff`` on those runs' layouts, with
+this cross-check passing (run r30e: 846 ports, 0 problems). Those of run r14 fail it at scan_in[0] (above),
+and those of run r15 at scan_out[0] in all three models, because r15's chain 0 ends on a reg_clk flop. The
+abstract as OpenROAD writes it obstructed M8 and M9 over the whole block, power pins included, and the models
+gave VDD and VSS as signal inputs. The hand-off script now removes those obstructions and declares the two
+pins as supply pins.
 
 What the neighbors must guarantee
 =================================
@@ -316,10 +322,10 @@ The output sink may hold out_ready low for any time. The block then stops, and l
 Known weaknesses and what was not checked
 =========================================
 
-- Run r17e is not signed off. Sign-off's rtl check is open on a fault of the command, and the project's
-  own checks miss the clock tree's skew and insertion delay at SS and the pass-through bus's route within
-  the bank row (*Tenon-CWF release notes*). Hold in the test modes is met at FF by 0.03 ps, at reg_wdata[13]
-  into the register port, so the chip's own test-mode timing of that input has no margin inside the block.
+- Run r30e is not signed off. Sign-off's rtl check is open on a fault of the command, and the project's
+  own checks miss the pass-through bus's route within the bank row (*Tenon-CWF release notes*). Hold is met
+  by 7.56 ps at least, at FF in the test modes (release 1.0: 0.03 ps, at reg_wdata[13] into the register
+  port).
 - The timing models carry no on-chip variation derate, because the model writer sets the derates aside,
   and the SRAM macros have only a typical timing view, so all timing through them is an estimate. The budget
   margins above are therefore without OCV. With OCV the pass-through inputs miss their hold budget at TT:

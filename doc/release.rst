@@ -2,80 +2,133 @@
 Tenon-CWF release notes
 ===========================
 
-Release 1.0 of ``tenon_cwf`` is the first hand-over whose ``signoff run signoff/tenon_cwf.toml --release``
-fails only on rows of ``signoff/pending`` whose reason starts with ``tool:``. The block is **not signed
-off**: one sign-off row and two of the project's own checks stay open, and each is listed below with its
-figure and cause. Earlier hand-overs were preliminary hand-offs, each the views of one run, so that the chip
-team could place, route and time against a real abstract.
+A release of ``tenon_cwf`` is the hand-over of one run whose ``signoff run signoff/tenon_cwf.toml
+--release`` fails only on rows of ``signoff/pending`` whose reason starts with ``tool:``. Release 1.0 was the
+first and 1.1 is the current one. The block is **not signed off**: in 1.1 one sign-off row and one of the
+project's own checks stay open, each listed below with its figure and cause. Earlier hand-overs were
+preliminary hand-offs, each the views of one run, so that the chip team could place, route and time against
+a real abstract.
 
-Release 1.1 candidate, not released
-===================================
+Release 1.1
+===========
 
-Run r23 ran ``make signoff`` end to end from a clean clone of commit ff7ea37: the flow to a routed, filled GDS,
-sign-off on it, the ECO stage and sign-off on the ECO's layout (r23e), and the own checks. Release 1.1 was to be
-cut from r23e if nothing that 1.0 met was lost and the hold buffers, power and clock power each fell below the
-lower of two builds of 1.0 (r17e, and its rebuild r19 from the release commit) by more than those builds
-differ. The gains are there. One loss is not: hold at FF misses by 0.83 ps at ``u_fill_ctrl.pack[40]``, in func
-and in the test modes, where 1.0 met hold. ``signoff run signoff/tenon_cwf.toml --release`` on r23e gave
-SIGNOFF FAIL with 27 checks passed and rtl and slack failed. Release 1.0 stays the current release.
+The views of run r30e. ``make signoff`` ran from a clean clone of commit c3f4a03: the flow to a routed,
+filled GDS, sign-off on it, the ECO stage with its clock round and one hold round, sign-off on the ECO's
+layout (r30e) and the own checks. ``signoff run signoff/tenon_cwf.toml --record`` on r30e gave SIGNOFF OPEN:
+27 checks passed and rtl is open on its ``tool:`` row. ``signoff run signoff/tenon_cwf.toml --release`` on
+the same layout gave SIGNOFF FAIL with 28 checks passed and only rtl failed, as in 1.0. ``make handoff``
+then wrote the views and passed their cross-check at all 846 ports.
 
-Against 1.0 the commit builds the same databases from the same commit, places clk at the middle of the north
-edge, stitches the scan chains by clock subtree, repairs hold to 8 ps before routing and leaves the rest to
-the ECO, which repairs every mode and runs whenever sign-off's hold is under 5 ps (run records r18 to r22).
+Changes from 1.0
+----------------
 
-===========================================  =====================  =====================  =====================
-figure                                       1.0 (r17e)             rebuild of 1.0 (r19)   1.1 candidate (r23e)
-===========================================  =====================  =====================  =====================
-sign-off verdict                             OPEN (rtl ``tool:``)   FAIL (hold, slew)      FAIL (hold, 1 point)
-power / clock power (mW)                     65.29 / 10.78          65.28 / 10.86          64.92 / 10.60
-hold buffers in the database                 6,533                  6,292                  3,471
- at the tree stage / its test sessions       5,360 / 385            5,375 / 202            2,294 / 229
- at global route and its sessions            788                    715                    803
- in the ECO                                  0                      none run               145
-hold buffers by place: pass-through first    1,013                  895                    976
- stage / other first stages                  785                    783                    718
- register port / macro inputs                89 / 223               117 / 109              10 / 234
- units / shared                              3,760 / 663            3,727 / 661            1,338 / 195
- scan links (every endpoint an SI pin)       1,747                  1,684                  151
-cells as placed / as routed                  50,069 / 59,164        50,091 / 58,929        50,102 / 56,107
-insertion at SS (own check, ps)              310.3 to 406.8         336.2 to 408.6         297.2 to 390.8
-skew at SS / FF (own check, ps)              96.5 / 79.7            72.5 / 64.7            93.6 / 81.1
-clock slew at TT, port skew SS / FF (ps)     32.8, 43.2 / 39.9      46.7, 36.2 / 34.9      35.8, 33.3 / 32.2
-setup, func, SS / TT / FF (ps)               +29.0 / +161.9 /       +32.1 / +169.2 /       +19.3 / +165.5 /
-                                             +231.4                 +243.9                 +243.4
-setup, shift and capture, SS (ps)            +3,503.6               +3,478.8               +3,482.1
-hold, func, SS / TT / FF (ps)                +27.6 / +19.2 / +6.2   +35.7 / +19.2 / +4.4   +24.7 / +14.6 / -0.8
-hold, shift and capture (ps)                 +10.7 / +4.7 / +0.03   +6.2 / -0.6 / -7.1     +11.4 / +13.0 / -0.8
-static IR drop, VDD / VSS                    1.13% / 1.02%          1.16% / 0.96%          0.84% / 1.08%
-router / DRC markers                         0 / 0                  0 / 0                  0 / 0
-===========================================  =====================  =====================  =====================
+The RTL, the constraints and the floorplan are those of 1.0. The flow changed as follows, each change with
+its run record:
 
-The two builds of 1.0 differ by 0.01 mW of power, 0.08 mW of clock power and 241 hold buffers. Against the lower
-of them r23e has 0.36 mW less power, 0.18 mW less clock power and 2,821 fewer hold buffers, each more than that
-spread. The hold buffers stay above the specification's 2,000.
+* Two builds of one commit give the same databases. The register-clone hook no longer depends on the
+  allocator's addresses (r19), and r30 and its second build r30b are equal through the GDS.
+* The clk pin stands at the middle of the north edge (r21), and the scan chains are stitched along the
+  clock tree, so that few scan links cross clock leaves (r22).
+* Hold is repaired to 8 ps before routing, and the ECO repairs the rest on the extracted layout in func,
+  capture and shift, whenever sign-off's hold is under 5 ps (r18, r20, r23). The ECO works in rounds, each
+  timed on its own extraction and judged against the layout that it started from (r26, r27, r28).
+* The func hold repairs use the kit's hold cells, keep 10 ps of func setup and leave nets with thin setup to
+  the test modes' sessions, and every repair keeps 12% inside the slew limit (r25, r28).
+* The tree stage holds the clock network to a transition of 60 ps at SS and clocks the macros one cell stage
+  early (r24, r27, r28), and the ECO's clock round repairs the clock nets over the transition on the routed
+  layout before its hold rounds (r29).
 
-The project's own checks on r23e pass for scan (all eight chains), reset on the netlist and on the RTL, the
-SLVT share (8.61%), pins, the floorplan and the rtl check on the synthesized netlist. The own clock check
-fails, as it did in 1.0, but now on skew at both corners and on two bank macros that clock late at FF, while
-insertion delay passes. Against the best of 1.0 and its rebuild the skew is worse (93.6 ps at SS against
-72.5, 81.1 ps at FF against 64.7), so the clock figures are a loss as well. The pass-through check fails as
-in 1.0 (159 bits against 162). ``make handoff`` on r23e passed the cross-check at all 846 ports.
+Figures
+-------
 
-Open in the candidate:
+Sign-off's figures, except the clock transition, skew, latest flop and macro offsets, which are the own clock
+check's (``make own-clocks``). r28e and r29b were rehearsals on r23's placement, r28e with the tree stage of
+commit 4599652 and r29b with the ECO of commit 5413006 on r28's layout.
+
+=====================================  =========  =========  =========  =========  =========  =========
+figure                                 1.0 r17e   r19        r23e       r28e       r29b       1.1 r30e
+=====================================  =========  =========  =========  =========  =========  =========
+sign-off verdict                       OPEN       FAIL       FAIL       OPEN       FAIL       OPEN
+                                                  (hold,     (hold)                (record)
+                                                  slew)
+setup, func, SS (ps)                   +29.0      +32.1      +19.3      +37.6      +41.1      +41.1
+hold, func, FF (ps)                    +6.2       +4.4       -0.8       +8.0       +8.0       +8.0
+hold, shift and capture, FF (ps)       +0.03      -7.1       -0.8       +8.0       +7.6       +7.6
+power (mW)                             65.29      65.28      64.92      64.47      64.49      64.49
+clock power (mW)                       10.78      10.86      10.60      10.61      10.63      10.63
+hold buffers                           6,533      6,292      3,471      1,863      1,801      1,801
+worst data slew, SS (ps)               312.8      341.0      320.0      275.4      274.8      274.8
+clock slew at TT, sign-off (ps)        32.8       46.7       35.8       46.9       32.4       32.4
+port skew, func, SS (ps)               43.2       36.2       33.3       31.0       22.1       22.1
+clock transition, SS (ps)              n/a        n/a        n/a        64.1       51.9       51.9
+skew, SS / FF (ps)                     96.5 /     72.5 /     93.6 /     56.0 /     61.7 /     61.7 /
+                                       79.7       64.7       81.1       48.1       50.4       50.4
+latest flop, SS (ps)                   406.8      408.6      390.8      366.7      365.0      365.0
+static IR drop, worst rail             1.13%      1.16%      1.08%      1.08%      1.08%      1.08%
+=====================================  =========  =========  =========  =========  =========  =========
+
+Release 1.1 was to be cut only if every one of these held on the release run, and each did:
+
+* Sign-off on the ECO's layout gives SIGNOFF OPEN with only the rtl ``tool:`` row open, and ``--release``
+  fails on that row alone. * Every own check that passed in 1.0 passes: scan, reset on the netlist and on the
+  RTL, the SLVT share, pins, the floorplan and the rtl check on the synthesized netlist. The own clock check,
+  which 1.0 missed, passes too. * Power, clock power and hold buffers each fall below the lower of r17e and
+  r19 by more than the two builds of 1.0 differ (0.01 mW, 0.08 mW and 241 buffers): 64.49 mW against 65.28
+  (0.79 less), 10.63 mW against 10.78 (0.15 less) and 1,801 buffers against 6,292 (4,491 fewer). * The ECO
+  lowers func setup at SS by at most 5 ps between sign-off on the flow's layout and on the ECO's: it rose from
+  +36.49 to +41.13 ps. * ``make own-clocks`` passes in every mode at SS, TT and FF: the slowest clock pin
+  reads 51.9 / 48.5 / 49.3 ps at SS / TT / FF, skew 61.7 ps at SS and 50.4 ps at FF, the latest flop 365.0 ps
+  at SS, and every macro clocks 14.0 to 52.9 ps before the flops' mean at SS and 5.9 to 32.0 ps at FF.
+
+r30e is the same layout as the rehearsal r29b, database for database, now built by one ``make signoff``
+(run record r30). A second clean build of the same commit (r30b) gave the same databases through the GDS and
+the same ECO.
+
+Open at release:
 
 =========================  ===============================================================================
 item                       figure and cause
 =========================  ===============================================================================
-slack (sign-off)           hold -0.83 ps at FF at ``u_fill_ctrl.pack[40]``, in func and in the test modes.
-                           The ECO moved the leaf beside this flop's leaf, so the clock net feeding both
-                           lost its wire, and the ECO's sessions timed it on the placement estimate, which
-                           is faster than the route (run record r23).
-rtl (sign-off, ``tool:``)  98 differences at cycle 0 in the random runs (1.0: 97), all in registers that
-                           read register clones.
-own clock check            skew 93.6 ps at SS and 81.1 ps at FF against 80 ps; bank pair 3's macros 12.7 and
-                           13.9 ps after the flops' mean at FF. Insertion passes (390.8 ps at SS).
-own pass-through check     159 of 288 bits leave the bank row's height on the input stage.
+rtl (sign-off, ``tool:``)  98 differences at cycle 0 in the random runs, all in registers that read register
+                           clones, which the command starts from values of their own. The formal part of the
+                           check passes, equiv proves the final netlist equal to the synthesized one, and the
+                           same check passes on the synthesized netlist (``make own-rtl-synth``).
+own pass-through check     146 of 288 bits leave the bank row's height on the input stage, whose hold
+                           buffers overflow the 5 um west strip (1.0: 162). The crossing itself stays in
+                           the row.
 =========================  ===============================================================================
+
+Met with the least margin: hold at FF in shift and capture, +7.56 ps at sign-off against 8.00 ps in the ECO's
+own timing, above the 5 ps under which ``make signoff`` takes the ECO.
+
+Views
+-----
+
+The views are the files listed for release 1.0 below, written by ``make handoff`` on r30e in the same job as
+the release run (7 minutes). The cross-check passed at all 846 ports, scan_in and scan_out included (no arc
+is needed at scan_en, test_mode, the four unread reg_wdata bits and the tied reg_rdata[31]). Its least
+margins are 96.1 ps of setup at out_ready at SS, 34.5 ps of hold at out_ready at FF and 204.0 ps of
+clock-to-output at out_valid at SS. The models' mean clk arrival is 298.7 ps at SS, 233.6 ps at TT and 196.4
+ps at FF, counted from the clock pin (*Tenon-CWF integration notes*, section Clocks). The clk pin stands at
+the middle of the north edge, where 1.0 had it at the north-east corner.
+
+Candidates before 1.1
+---------------------
+
+Run r23 ran ``make signoff`` end to end from a clean clone of commit ff7ea37. Sign-off on its ECO's layout
+(r23e) gave SIGNOFF FAIL: ``u_fill_ctrl.pack[40]`` missed hold by 0.83 ps at FF in func and in the test modes,
+because the ECO had moved a clock leaf and timed its net on the placement estimate, and the own clock check
+read a wider skew than either build of 1.0 (93.6 ps at SS, 81.1 ps at FF) with bank pair 3's macros clocked
+after the flops' mean at FF. ``signoff run --release`` on r23e failed on rtl and slack, and 1.1 was not cut
+(run record r23).
+
+The ECO then learned to time each net that it changes on a global route of its own and to work in rounds
+(run record r26), the tree stage to hold the clock transition and to clock the macros early (run records r24
+and r27), and the hold repairs to use the kit's hold cells and keep setup (run records r25 and r28). The
+rehearsal r28e, on r23's placement, gave SIGNOFF OPEN with only the rtl row open, but three routed clock nets
+read 60.7 to 64.1 ps at SS, over the clock transition. The ECO's clock round (run record r29) repairs such
+nets on the routed layout; on r28's layout (r29b) every clock pin came within 51.9 ps, and the release run
+r30 built that layout again in one command.
 
 Release 1.0
 ===========
@@ -155,8 +208,8 @@ on the same layout.
 ``signoff run signoff/tenon_cwf.toml --record`` gave SIGNOFF FAIL: 22 checks passed, and crossings, slack,
 clocks and electrical failed, with rtl open on its ``tool:`` row. Crossings and clocks failed only on pending
 rows of run r15 that r16 closed (the scan chain's end on the register port's domain, the clock slew and the
-port skew). ``signoff run signoff/tenon_cwf.toml --release`` on the same layout gave SIGNOFF FAIL with 23 checks passed and rtl, crossings, slack, clocks and
-electrical failed.
+port skew). ``signoff run signoff/tenon_cwf.toml --release`` on the same layout gave SIGNOFF FAIL with 23
+checks passed and rtl, crossings, slack, clocks and electrical failed.
 
 =========================  ===============================================================================
 check                      r16
@@ -183,7 +236,8 @@ run signoff/tenon_cwf.toml --release`` on the same layout gave SIGNOFF FAIL with
 slack and clocks failed: hold -0.3 ps at FF in func at one endpoint and -2.0 ps at FF in the test modes at
 three scan links, the clock slew 90.4 ps against 60 ps at 29 flop clock pins at TT, one port register 62.0 ps
 from the mean against 50 ps, and the rtl check's random runs. Its views failed the cross-check at scan_in[0],
-whose chain began on a register-port flop. The TT model of r14 (and r15) carried the BUFx4 on clk in every arc.
+whose chain began on a register-port flop. The TT model of r14 (and r15) carried the BUFx4 on clk in every
+arc.
 
 Known weaknesses
 ================

@@ -79,6 +79,16 @@ r29b  5413006   2       ECO on r28: clock  +41.1     0.0         +7.6    n/a    
                         round, sign-off
                         FAIL (record),
                         own-clocks pass
+r30   c3f4a03   2       release run of     +36.5     0.0         -5.6    0         0      24,240
+                        1.1, sign-off
+r30b  c3f4a03   2       second build to    n/a       n/a         n/a     0         n/a    24,240
+                        GDS and ECO,
+                        equal to r30
+r30e  c3f4a03   2       ECO on r30 (clock  +41.1     0.0         +7.6    n/a       0      24,240
+                        round, 1 hold
+                        round), sign-off
+                        OPEN (rtl);
+                        release 1.1
 ====  ========  ======  =================  ========  ==========  ======  ========  =====  ============
 
 From r10 on the figures are sign-off's, on extracted parasitics; before that they are the flow's own view.
