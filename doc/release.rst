@@ -70,15 +70,18 @@ static IR drop, worst rail             1.13%      1.16%      1.08%      1.08%   
 Release 1.1 was to be cut only if every one of these held on the release run, and each did:
 
 * Sign-off on the ECO's layout gives SIGNOFF OPEN with only the rtl ``tool:`` row open, and ``--release``
-  fails on that row alone. * Every own check that passed in 1.0 passes: scan, reset on the netlist and on the
-  RTL, the SLVT share, pins, the floorplan and the rtl check on the synthesized netlist. The own clock check,
-  which 1.0 missed, passes too. * Power, clock power and hold buffers each fall below the lower of r17e and
-  r19 by more than the two builds of 1.0 differ (0.01 mW, 0.08 mW and 241 buffers): 64.49 mW against 65.28
-  (0.79 less), 10.63 mW against 10.78 (0.15 less) and 1,801 buffers against 6,292 (4,491 fewer). * The ECO
-  lowers func setup at SS by at most 5 ps between sign-off on the flow's layout and on the ECO's: it rose from
-  +36.49 to +41.13 ps. * ``make own-clocks`` passes in every mode at SS, TT and FF: the slowest clock pin
-  reads 51.9 / 48.5 / 49.3 ps at SS / TT / FF, skew 61.7 ps at SS and 50.4 ps at FF, the latest flop 365.0 ps
-  at SS, and every macro clocks 14.0 to 52.9 ps before the flops' mean at SS and 5.9 to 32.0 ps at FF.
+  fails on that row alone.
+* Every own check that passed in 1.0 passes: scan, reset on the netlist and on the RTL, the SLVT share, pins,
+  the floorplan and the rtl check on the synthesized netlist. The own clock check, which 1.0 missed, passes
+  too.
+* Power, clock power and hold buffers each fall below the lower of r17e and r19 by more than the two builds of
+  1.0 differ (0.01 mW, 0.08 mW and 241 buffers): 64.49 mW against 65.28 (0.79 less), 10.63 mW against 10.78
+  (0.15 less) and 1,801 buffers against 6,292 (4,491 fewer).
+* The ECO lowers func setup at SS by at most 5 ps between sign-off on the flow's layout and on the ECO's: it
+  rose from +36.49 to +41.13 ps.
+* ``make own-clocks`` passes in every mode at SS, TT and FF: the slowest clock pin reads 51.9 / 48.5 / 49.3 ps
+  at SS / TT / FF, skew 61.7 ps at SS and 50.4 ps at FF, the latest flop 365.0 ps at SS, and every macro
+  clocks 14.0 to 52.9 ps before the flops' mean at SS and 5.9 to 32.0 ps at FF.
 
 r30e is the same layout as the rehearsal r29b, database for database, now built by one ``make signoff``
 (run record r30). A second clean build of the same commit (r30b) gave the same databases through the GDS and
