@@ -70,7 +70,7 @@ and the clock reason, as on r28's layout in run r29::
 
 Round 0 measured the input in 11 minutes with r29's figures: hold -5.59 ps at FF, setup +37.81 ps at SS,
 clock transition 64.1 / 59.2 / 59.6 ps at SS / TT / FF, skew 56.0 ps at SS and 48.1 ps at FF, clock power
-10.6067 mW, so the clock round had 0.0933 mW to spend. The clock round took 10 nets over 49 ps and made the
+10.6067 mW, so the clock round had 0.0933 mW to spend. The clock round took the 10 nets over 49 ps and made the
 repairs of trial c3 (run record r29), priced 0.0793 mW:
 
 ========================================  ======================================  ======  ======  ============
@@ -91,11 +91,12 @@ the pack clone's first leaf net           BUFx24 twin, 2 of 4 loads             
                                                                                                   25.6
 ========================================  ======================================  ======  ======  ============
 
-Func, in ps, at the pin that was the net's worst before the round. Five more nets between 49.4 and 51.9 ps
-kept their drivers, because a twin would have passed the budget. The first detailed route stopped after
-20 minutes on DRT-1231 at ``u_warp_unit.g_bank[0].entry_word[28]$_DFF_P_/D``, as in c3, and the second, with
-that pin's net torn up, routed with no marker in another 20 minutes. The round took 62 minutes and was judged
-against round 0::
+Func, in ps, at the pin that was the net's worst before the round. Four more nets between 49.4 and 51.9 ps
+(``clknet_5_18__leaf_clk_regs``, ``clknet_5_29__leaf_clk_regs``, ``clkbuf_5_27__f_clk_regs_slew5_clk`` and
+``delaynet_9_clk``) kept their drivers, because a twin would have passed the budget. The first detailed route
+stopped after 20 minutes on DRT-1231 at ``u_warp_unit.g_bank[0].entry_word[28]$_DFF_P_/D``, as in c3, and the
+second, with that pin's net torn up, routed with no marker in another 20 minutes. The round took 62 minutes
+and was judged against round 0::
 
    eco rounds: eco_c1 func: hold 18.04 / 3.11 / -5.92 ps, setup 42.35 / 177.19 / 251.31 ps (SS / TT / FF)
    eco rounds: eco_c1 func: clock transition 51.9 / 48.5 / 49.3 ps against 60 / 60 / 60 ps, 0 / 0 / 0 pin transitions over (slow / typical / fast)
