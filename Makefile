@@ -8,13 +8,16 @@ SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
 include scripts/own_checks.mk
+include eco/fill_stat/fill_stat.mk
 
 .PHONY: all ci test model-test cases cases-check eco-needed-cases eco-rounds-cases eco-clock-logs unit bench sign-function sign-early signoff handoff clean
 
 all: place
 
-# continuous integration: everything below, about twenty minutes
-ci: model-test cases-check eco-needed-cases eco-rounds-cases unit sign-function flow-check sign-early floorplan-bad
+# continuous integration: everything below, about thirty minutes; the function checks of the release 1.2
+# ECO (eco/fill_stat/fill_stat.mk) run beside the base's
+ci: model-test cases-check eco-needed-cases eco-rounds-cases unit sign-function fill-stat-function flow-check sign-early \
+	floorplan-bad
 
 test: ci
 
@@ -29,7 +32,7 @@ cases:
 cases-check:
 	rm -rf build/cases && mkdir -p build/cases
 	python3 model/gen_cases.py --out build/cases
-	diff -r -x README.rst -x floorplan_bad -x handoff_bad -x passthrough_detour -x eco_needed -x eco_rounds -x clock_slew_tiny tests/cases build/cases
+	diff -r -x README.rst -x fill_stat -x floorplan_bad -x handoff_bad -x passthrough_detour -x eco_needed -x eco_rounds -x clock_slew_tiny tests/cases build/cases
 
 # unit benches
 unit:
@@ -54,7 +57,8 @@ clean:
 # design and our own checks. The ECO stage (make eco) takes the flow's layout when the command fails on it
 # or when its hold slack in any mode and corner is under the trigger of the specification, section Clock
 # tree (scripts/eco_needed.py prints each reason). The command and our checks then judge the ECO's layout.
-# Every part runs, and the target fails unless the last verdict is SIGNOFF PASS and every own check passes.
+# Release 1.2's ECO then runs on that layout (make signoff-fill-stat, eco/fill_stat/fill_stat.mk). Every part
+# runs, and the target fails unless each verdict is SIGNOFF PASS and every own check passes.
 # SIGNOFF_JUDGED names the results that sign-off judged last, for make handoff.
 ECO_SIGNOFF_OUT := $(SIGNOFF_OUT)/eco
 signoff: final
@@ -80,6 +84,7 @@ signoff: final
 		grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/full.log || status=1; \
 		$(MAKE) -k --no-print-directory own-checks || status=1; \
 	fi; \
+	$(MAKE) --no-print-directory signoff-fill-stat || status=1; \
 	exit $$status
 
 # The clock transition of the flow's layout at every pin of its clock network, in every mode and corner,

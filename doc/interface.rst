@@ -514,6 +514,11 @@ are ignored.
      - RO
      - 15:0 framing error count (saturates at 0xFFFF), 16 warp side busy, 17 fill side busy
      - 0
+   * - 0x11
+     - FILLSTAT (new in 1.2)
+     - RO
+     - 10:0 pixels of the last tile sent that left with the neutral Cb and Cr, 0 to 1,024
+     - 0
    * - others
      -
      - RO
@@ -527,6 +532,22 @@ weight table is 32, 31, ..., 1 for entries 0 to 31 (WEIGHT0 resets to 0x1D1E1F20
 the acceptance of a tile's first luma beat until the fill side takes the tile. The fill side is busy from the
 cycle in which it takes a tile until the last beat of its last tile has been accepted at the port. A read of
 STATUS reports the busy bits of the cycle in which the core performs it.
+
+FILLSTAT (new in 1.2) tells the camera firmware how much of a tile the fill could not reach, and so how many
+passes to program and when a scene's occlusion is too large. It counts the pixels of the last tile sent that
+were still holes after the tile's last pass, so that they left with the neutral Cb and Cr of the tile's set.
+A pixel that was valid after the warp, or that a pass filled, is not counted. A tile that no color pixel
+reaches reads 1,024 and one in which every pixel is valid reads 0. Pixels outside the programmed geometry
+count like any other, since they leave as holes.
+
+FILLSTAT changes once per tile, in the cycle in which the tile's last beat is accepted at the output
+(out_valid, out_ready and out_last high). A read that the core performs in that cycle returns the previous
+tile's count, and a read in any later cycle the new one. The cycle in which the core performs a read is not
+seen at the ports: a read whose reg_req rises within a few reg_clk cycles of the acceptance may return either
+count, never a mix of the two. Until the first tile after a core reset has left, FILLSTAT reads 0. A core
+reset clears FILLSTAT and the counts of the tiles in flight, so a tile cut by the reset is never reported and
+the first complete tile after it is counted from its first pixel. A register-port reset alone does not touch
+FILLSTAT.
 
 Tile sets
 ---------

@@ -1098,6 +1098,101 @@ paths. SLVT is at most 35% of the cells (planned share below 20%). The share is 
 by the project's own script.
 
 
+Fill statistics (release 1.2)
+=============================
+
+Release 1.2 adds FILLSTAT, a read-only register at 0x11 that gives the number of pixels of the last tile sent
+that left with the neutral chroma (*Tenon-CWF interface*, section Register map). The change is made as an ECO
+on the routed 1.1 layout, so the new unit is small and reads only registers that 1.1 already has. The frozen
+RTL, model and testbench stay as they are, and the change stands as patches in ``eco/fill_stat/`` that make
+applies to copies under ``build/fill_stat/``.
+
+Counting
+--------
+
+A pixel is counted when it leaves its lane in the tile's last pass still a hole. That is exactly the branch of
+the select in lane stage 9 (F12) that takes the neutral Cb and Cr: the slot carries a pixel, the center is not
+valid, the pass found no weight (S = 0) and the pass is the last. The unit reads it one cycle later from the
+lanes' output registers (F13), where the valid and last-pass bits of lane 0 and bit 30 of each lane's pixel
+tell it, so it needs nothing from inside a lane. The lanes run in step, so 0 to 2 holes arrive per cycle.
+
+With one pass the tail of one tile and the head of the next leave the lanes in the same pass, so one count
+cannot serve. ``fill_stat`` keeps an 11-bit count per buffer, stepped by the holes of its buffer, which lane
+0's output buffer bit gives. A toggle names the buffer of the tile that leaves next, since tiles leave in
+buffer order. In the cycle in which the output accepts a tile's last beat, FILLSTAT takes that buffer's count,
+the count starts again from the holes of that cycle, and the toggle flips. A hole of that buffer cannot in fact
+arrive in that cycle, because the fill side finishes the other buffer's tile between two tiles of one buffer,
+but the count keeps it anyway.
+
+=============================  =====  ========================================================================
+register                       bits   loaded
+=============================  =====  ========================================================================
+hole count, buffers A and B    2x11   every cycle: the count plus the holes of its buffer, or only those holes
+                                      when its tile's last beat is accepted
+FILLSTAT                       11     when a tile's last beat is accepted, from that tile's buffer
+sent buffer toggle             1      when a tile's last beat is accepted
+lane 0 output buffer bit       1      every cycle, with the lane's output pixel
+=============================  =====  ========================================================================
+
+The lane's output buffer bit is in 1.1's RTL but was left unread, so synthesis removed it, and it comes back
+as one flip-flop. The unit therefore adds 35 flip-flops, one more than the plan's estimate of 34. The counts,
+FILLSTAT and the toggle take the core reset. The buffer bit, like the lane's other output registers, has none.
+The configuration unit's read multiplexer returns FILLSTAT in bits 10:0 at 0x11, and the read data hold
+register takes it like any other register.
+
+The counts clear by a select after the adder, not by zeroing the adder's input. The acceptance comes from
+out_ready, whose input delay of 450 ps leaves about 440 ps for the logic behind it, and the first trial's
+synthesis, with the clear ahead of the adder, put it through the carry chain.
+
+The ECO
+-------
+
+The ECO starts from the 1.1 layout, run r30e's, which ``make signoff`` rebuilds from the frozen RTL and flow.
+``make fill-stat-start`` compares that build's sign-off figures with the run record of release 1.1 digit for
+digit and writes the SHA-1s of its ``6_final.odb``, ``.def`` and ``.v`` to ``eco/fill_stat/start.sha1``, and
+``make eco-fill-stat`` stops when its start differs from them.
+
+The patched RTL is synthesized whole by the flow's own synthesis (``make fill-stat-synth``), and that netlist
+is the ECO's ``files.synth``. The new cells are the new registers' fan-in cones in it, down to registers and
+ports that 1.1 has, which ``eco/fill_stat/added_logic.py`` lists: 35 flip-flops and 146 gates, which include a
+copy of the core reset's test-mode multiplexer. The read path is not taken from that synthesis, because the
+patched read multiplexer is a new cone for bits 10:0 and the old one would stay behind. In 1.1 the multiplexer
+gives 0 at 0x11, so FILLSTAT is ORed into the hold register's D inputs under an address match
+(``eco/fill_stat/read_patch.v``, 25 cells from its own synthesis). The new registers keep the synthesis's
+names, and existing cells and nets are found by name: the registers by their synthesis names, the ports
+through their input buffers, the hold register by its bit.
+
+Synthesis merges equal registers and keeps either name, so 45 bits of ``divisor_half`` and
+``divisor_half_triple`` in the lanes come back from the patched synthesis under their twin's name. The ECO
+keeps the 1.1 cells, and equiv matches merged registers by function.
+
+``eco/fill_stat/eco_fill_stat.tcl`` then works on the routed database.
+
+* Each new cell's target is the mean of the pins it shares a net with, with every placed cell fixed. A placed
+  pin on a port's net weighs eight, because out_ready's 450 ps of input delay leaves the least room.
+* Fill and decap cells are taken out only around the targets, every 1.1 cell is locked, and the detailed
+  placer puts the new cells on the free sites. The router's fill step puts fill back in the gaps left.
+* The 35 flops share out over the eight chains so that no two chains differ by more than one flop. Each chain
+  takes its group in one run, spliced into its link nearest the new flops, with the scan enable of the flop
+  after it. The chain file is written again by tracing every chain from scan_in in the database.
+* Each new flop takes a leaf of the register tree within 30 um whose sinks' mean arrival at SS is nearest the
+  mean of all leaves, at most four new sinks a leaf.
+* The nets whose pins changed lose their wires and are routed again, first globally.
+
+Hold and setup are repaired in func, capture and shift, a session each, on the start's extraction with the
+global route for the new nets (``eco/fill_stat/eco_fill_stat_hold.tcl``, which is the 1.1 ECO's hold session
+with three changes). Func resizes the ECO's own cells for setup, to 45 ps, with every 1.1 cell held. The hold
+repair adds buffers only, with fill taken out around each one, and the session stops on any 1.1 cell that
+changes size. The flow's ECO route and final report follow, and each round is timed in every mode on its own
+extraction, with the clock checks and the clock power, and judged by ``scripts/eco_rounds.py`` as the 1.1
+ECO's rounds are. Another hold round follows where hold is under 8 ps anywhere.
+
+The ECO's own sign-off configuration is ``signoff/tenon_cwf_fill_stat.toml``. It takes the locked limits,
+the ECO's design description (``eco/fill_stat/design.json``, which names the patched copies), the patched
+synthesis and the ECO's layout. Its ``[frozen]`` table keeps ports, pins, pin order, outline and placement, and
+names the fill cells as the exception. Its goals bound cells added (295: the 206 cells of the added logic and
+at most one hold buffer at each new path end), cells removed and moved (none) and nets rerouted (450).
+
 Planned values
 ==============
 

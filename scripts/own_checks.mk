@@ -7,6 +7,10 @@ OWN_ODB ?= $(FLOW_RESULTS)/6_final.odb
 OWN_SPEF ?= $(FLOW_RESULTS)/6_final.spef
 OWN_SYNTH ?= $(FLOW_RESULTS)/1_2_yosys.v
 OWN_DEF ?= $(FLOW_RESULTS)/6_final.def
+# the design description, sign-off configuration and synthesis results that the RTL-side checks read
+OWN_DESIGN ?= design.json
+OWN_CONFIG ?= $(SIGNOFF_CONFIG)
+OWN_SYNTH_RESULTS ?= $(FLOW_RESULTS)
 OWN_OPENROAD = openroad -no_init -no_splash -threads 4 -exit
 
 # Bounds of the specification, section Clock tree
@@ -29,7 +33,7 @@ own-reset:
 
 # the source files of design.json, as integrators simulate them
 own-reset-rtl:
-	scripts/reset_4state.sh --rtl --work $(OWN_WORK)/reset_rtl
+	scripts/reset_4state.sh --rtl --design $(OWN_DESIGN) --work $(OWN_WORK)/reset_rtl
 
 own-vt:
 	CHECK_DB=$(OWN_ODB) $(OWN_OPENROAD) scripts/check_vt.tcl
@@ -83,7 +87,7 @@ own-reset-enable-x:
 
 own-reset-rtl-enable-x:
 	mkdir -p $(OWN_WORK)
-	! scripts/reset_4state.sh --rtl --enable-x --work $(OWN_WORK)/reset_rtl_enable_x \
+	! scripts/reset_4state.sh --rtl --design $(OWN_DESIGN) --enable-x --work $(OWN_WORK)/reset_rtl_enable_x \
 		> $(OWN_WORK)/reset_rtl_enable_x.out
 	cat $(OWN_WORK)/reset_rtl_enable_x.out
 	gate=$$(sed -n 's/^reset_4state: enable of \(.*\) held at X.*/\1/p' $(OWN_WORK)/reset_rtl_enable_x.out); \
@@ -153,9 +157,9 @@ own-passthrough-placed-detour:
 .PHONY: own-rtl-synth
 own-rtl-synth:
 	rm -rf $(OWN_WORK)/rtl_synth && mkdir -p $(OWN_WORK)/rtl_synth/results
-	ln -s $(abspath $(FLOW_RESULTS))/1_synth.odb $(OWN_WORK)/rtl_synth/results/6_final.odb
-	ln -s $(abspath $(FLOW_RESULTS))/1_2_yosys.v $(OWN_WORK)/rtl_synth/results/1_2_yosys.v
-	signoff run signoff/tenon_cwf.toml --only rtl -D results=$(OWN_WORK)/rtl_synth/results \
+	ln -s $(abspath $(OWN_SYNTH_RESULTS))/1_synth.odb $(OWN_WORK)/rtl_synth/results/6_final.odb
+	ln -s $(abspath $(OWN_SYNTH_RESULTS))/1_2_yosys.v $(OWN_WORK)/rtl_synth/results/1_2_yosys.v
+	signoff run $(OWN_CONFIG) --only rtl -D results=$(OWN_WORK)/rtl_synth/results \
 		--out $(OWN_WORK)/rtl_synth/signoff | tee $(OWN_WORK)/rtl_synth/signoff.log
 	grep -q "^PASS  rtl" $(OWN_WORK)/rtl_synth/signoff.log
 

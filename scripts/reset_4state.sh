@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Four-state reset simulation of the synthesized netlist, or of the RTL, in Icarus, with kit cell models.
-# Usage: scripts/reset_4state.sh [--netlist FILE.v | --rtl] [--reset-cycles N] [--reg-reset-cycles N] [--independent]
-#                                [--enable-x [GATE]] [--work DIR]
-# --rtl simulates the source files of design.json. --independent releases rst_n without waiting for the
+# Usage: scripts/reset_4state.sh [--netlist FILE.v | --rtl] [--design FILE.json] [--reset-cycles N]
+#                                [--reg-reset-cycles N] [--independent] [--enable-x [GATE]] [--work DIR]
+# --rtl simulates the source files of design.json, or of the design description that --design names. --independent releases rst_n without waiting for the
 # register port's reset, against the power-up rule.
 set -euo pipefail
 
@@ -10,6 +10,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 netlist=build/flow/results/asap7/tenon_cwf/base/1_2_yosys.v
 rtl=0
+design=design.json
 core_cycles=4
 reg_cycles=3
 held_gate=""
@@ -20,6 +21,7 @@ while [ $# -gt 0 ]; do
   case $1 in
     --netlist) netlist=$2; shift 2 ;;
     --rtl) rtl=1; shift ;;
+    --design) design=$2; shift 2 ;;
     --reset-cycles) core_cycles=$2; shift 2 ;;
     --reg-reset-cycles) reg_cycles=$2; shift 2 ;;
     --independent) core_with_reg=1; shift ;;
@@ -42,12 +44,12 @@ scripts/sim_cells.sh "$work/asap7_cells.v"
 # The RTL's clock gates are found in a flat elaboration of it, with the cells and macros as black boxes.
 # In the RTL the gate outputs are reached by hierarchical path, in the netlist by the flat instance name.
 if [ "$rtl" = 1 ]; then
-  sources=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") ||
-    fail "cannot read the file list of design.json"
+  sources=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$design") ||
+    fail "cannot read the file list of $design"
   for source in $sources; do
     [ -f "$source" ] || fail "RTL file $source is missing"
   done
-  echo "reset_4state: RTL of design.json"
+  echo "reset_4state: RTL of $design"
   yosys -q -m slang -l "$work/elaborate.log" -p "read_verilog -lib tb/models/asap7_cells.v tb/models/fakeram_256x64.v \
     tb/models/fakeregfile_64x64.v; read_slang --top tenon_cwf $sources; hierarchy -top tenon_cwf; proc; opt_clean; \
     write_verilog -noattr $work/elaborated.v" > /dev/null 2>&1 || fail "elaboration failed, see $work/elaborate.log"
