@@ -11,7 +11,9 @@ RTL was written. R15 was found later by a simulation and fixed in the specificat
 the layout runs and fixed in the flow. R22 to R26 came from a reading of the plan for release 1.1 against the
 flow scripts and the run records, R27 to R33 from a reading of the plan for its second round and from run r23e, and R34 to R41 from a reading
 of the plan for its third round and from runs r27 and r27e, R42 to R46 from a reading of the plan for its
-fourth round and from run r28, and R47 to R51 from a reading of the plan for the release run of 1.1.
+fourth round and from run r28, R47 to R51 from a reading of the plan for the release run of 1.1, and R52 to
+R56 from a reading of the plan for release 1.2, the FILLSTAT ECO, against the Makefile, the own checks, the
+ECO scripts, the floorplan check and run record r30.
 
 Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwise.
 
@@ -504,3 +506,50 @@ Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwis
      - medium
      - The clone's ``runs/signoff.csv`` is committed with the run record.
      - run r30: its ``runs/signoff.csv`` is committed with run record r30
+   * - R52
+     - The release run of 1.2 cannot finish in a session: without r30's build, the 1.1 stages take about 4 h
+       20 min to r30e's layout, ``make signoff`` judges 1.1 again for about an hour, and the ECO with its
+       sign-off, own checks, ``--release`` and hand-off adds about 2 h 30 min.
+     - high
+     - This session found r30's build, checked it and ran the trials; the release run comes in a later
+       session from a clean clone whose build starts from the checked 1.1 build, through ``make
+       signoff-fill-stat``, which starts at the ECO, and its record lists what was reused.
+     - run r31 (the start is r30e's own build, checked by ``make fill-stat-start``); the release run is left
+       to a later session
+   * - R53
+     - Joining the nearest chain fails the chain balance: the 1.1 chains hold 1,280 and 1,281 flops, the
+       floorplan check fails when two differ by more than 2, and 35 new flops in one chain's stripe would make
+       it about 1,316.
+     - high
+     - The new flops are shared over the eight chains, the shortest first, so that no two differ by more than
+       one, each chain taking its group in one run at its link nearest the new flops; the chain file is
+       written again from the database.
+     - run r31: chains of 1,285 and 1,286 flops; ``make own-floorplan`` and ``make own-scan`` (2,588 shift
+       cycles, with the new chain file) pass on its first round's layout
+   * - R54
+     - The hold rounds never start on the new paths: sign-off's only hold figure before the ECO is r30e's
+       7.56 ps, which is over the 5 ps trigger, and the counters, FILLSTAT, the hold register's D inputs and
+       the new scan links would get no repair.
+     - medium
+     - The ECO's rounds repair hold from their own timing of the new layout, at the ECO's 8 ps margin, in
+       every mode, and the trials run sign-off's slack and clocks checks.
+     - run r31: its first round's own timing on the extraction found hold -12.44 ps at FF at five scan links
+       and started a second round; sign-off's slack check on the first round names the same links
+   * - R55
+     - The start's SHA-1 had nothing to compare against: run record r30 gives only an eight-digit hash of
+       ``3_place.odb``, so a check against r30's SHA-1s fails on every start or checks nothing.
+     - medium
+     - ``make fill-stat-start`` compares the start's sign-off figures with the record of 1.1 digit for digit
+       and only then writes the SHA-1s of its ``6_final.odb``, ``.def`` and ``.v``, which ``make
+       eco-fill-stat`` checks first.
+     - run r31: 18 figures equal the record; with one figure changed by one digit the comparison failed
+   * - R56
+     - Three own checks would judge 1.1's files: ``make signoff`` passed only the layout's files, so
+       own-reset simulated the base synthesis, own-reset-rtl read ``design.json`` and own-rtl-synth used the
+       base configuration.
+     - medium
+     - The own checks take the design description, configuration and synthesis results as settings, and
+       ``make signoff-fill-stat`` points them at the patched synthesis, the ECO's design description and the
+       ECO's configuration.
+     - run r31: own-reset on the patched synthesis, own-reset-rtl on the ECO's design description (and its
+       planted held gate reported) and own-rtl-synth with the ECO's configuration all pass

@@ -306,6 +306,31 @@ abstract as OpenROAD writes it obstructed M8 and M9 over the whole block, power 
 gave VDD and VSS as signal inputs. The hand-off script now removes those obstructions and declares the two
 pins as supply pins.
 
+Release 1.2, FILLSTAT
+=====================
+
+Release 1.2 adds FILLSTAT, a read-only register at 0x11 (*Tenon-CWF interface*, section Register map), as
+an ECO on the 1.1 layout. Ports, pin shapes, pin order, outline and the placement of every 1.1 cell stay as
+they are. The ECO adds cells on free sites and routes their nets on M2 to M7, so the base layers change with
+the metal ones, and the chip team must take the new GDS, not a metal-only update. When 1.2 is cut, every view
+is new:
+
+=======================  =============================================================================
+view                     change
+=======================  =============================================================================
+GDS                      new cells and wires; the fill is placed again around them
+LEF                      the same size, pins and obstructions; written again from the new layout
+Liberty at SS, TT, FF    new models of the new layout; no port or arc is added
+netlist, SPEF            the new cells and nets
+SDC                      the same constraints, written out on the new netlist
+scan chains              35 more flops, shared over the eight chains (1,285 or 1,286 flops each), so
+                         a load takes 1,286 cycles
+pin order                unchanged
+=======================  =============================================================================
+
+Release 1.2 is not cut yet: run r31 tried the ECO on r30e's layout, and the release run comes later. Until
+then the views above are release 1.1's.
+
 What the neighbors must guarantee
 =================================
 

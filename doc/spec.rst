@@ -1179,18 +1179,18 @@ keeps the 1.1 cells, and equiv matches merged registers by function.
   mean of all leaves, at most four new sinks a leaf.
 * The nets whose pins changed lose their wires and are routed again, first globally.
 
-Hold and setup are repaired in func, capture and shift, a session each, on the start's extraction with the
-global route for the new nets (``eco/fill_stat/eco_fill_stat_hold.tcl``, which is the 1.1 ECO's hold session
-with three changes). Func resizes the ECO's own cells for setup, to 45 ps, with every 1.1 cell held. The hold
-repair adds buffers only, with fill taken out around each one, and the session stops on any 1.1 cell that
-changes size. The flow's ECO route and final report follow, and each round is timed in every mode on its own
-extraction, with the clock checks and the clock power, and judged by ``scripts/eco_rounds.py`` as the 1.1
-ECO's rounds are. Another hold round follows where hold is under 8 ps anywhere.
+Setup and hold are repaired on the start's extraction with the global route for the new nets
+(``eco/fill_stat/eco_fill_stat_hold.tcl``, which is the 1.1 ECO's hold session with two changes). A session
+of its own resizes the ECO's own cells for func setup, to a margin of 45 ps, with every 1.1 cell held. Hold
+is then repaired in func, capture and shift, a session each, by buffers only, and a session stops on any 1.1
+cell that changes size. The flow's ECO route and final report follow, and each round is timed in every mode
+on its own extraction, with the clock checks and the clock power, and judged by ``scripts/eco_rounds.py`` as
+the 1.1 ECO's rounds are. Another hold round follows where hold is under 8 ps anywhere.
 
 The ECO's own sign-off configuration is ``signoff/tenon_cwf_fill_stat.toml``. It takes the locked limits,
 the ECO's design description (``eco/fill_stat/design.json``, which names the patched copies), the patched
-synthesis and the ECO's layout. Its ``[frozen]`` table keeps ports, pins, pin order, outline and placement, and
-names the fill cells as the exception. Its goals bound cells added (295: the 206 cells of the added logic and
+synthesis and the ECO's layout. Its ``[frozen]`` table keeps ports, pins, pin order, outline and placement. The
+check does not count fill, so the table needs no exception for it. Its goals bound cells added (295: the 206 cells of the added logic and
 at most one hold buffer at each new path end), cells removed and moved (none) and nets rerouted (450).
 
 Planned values

@@ -1,4 +1,6 @@
-"""PNG of a placed or routed design, cells coloured by unit: layout_picture.py BOXES PNG [WIDTH]."""
+"""PNG of a placed or routed design, cells coloured by unit: layout_picture.py BOXES PNG [WIDTH [X0 Y0 X1 Y1]].
+
+The optional window in um crops the picture to that part of the die."""
 import struct
 import sys
 import zlib
@@ -18,6 +20,8 @@ COLOURS = {
     "u_fill_ctrl": (152, 223, 138),
     "u_out_format": (188, 189, 34),
     "u_pt_pipe": (227, 119, 194),
+    "u_fill_stat": (0, 0, 0),
+    "fill_stat": (0, 0, 0),
 }
 BANK = (140, 86, 75)
 OTHER = (180, 180, 180)
@@ -47,9 +51,11 @@ def write_png(path, image):
                      + chunk(b"IDAT", zlib.compress(rows, 9)) + chunk(b"IEND", b""))
 
 
-def main(boxes_path, png_path, width=900):
+def main(boxes_path, png_path, width=900, *window):
     lines = [line.split() for line in open(boxes_path)]
     die = [float(value) for value in lines[0][1:]]
+    if window:
+        die = [float(value) for value in window]
     scale = width / (die[2] - die[0])
     height = int(round((die[3] - die[1]) * scale))
     image = np.full((height, width, 3), 255, dtype=np.uint8)
@@ -57,6 +63,10 @@ def main(boxes_path, png_path, width=900):
     # macros first, cells over them never happen, so order only matters at the edges
     for kind, *box in sorted(lines[1:], key=lambda entry: entry[0] != "macro"):
         left, bottom, right, top = (float(value) for value in box)
+        left, right = max(left, die[0]), min(right, die[2])
+        bottom, top = max(bottom, die[1]), min(top, die[3])
+        if left >= right or bottom >= top:
+            continue
         column_start = int((left - die[0]) * scale)
         column_end = max(column_start + 1, int((right - die[0]) * scale))
         row_start = height - max(1, int((top - die[1]) * scale))
@@ -68,4 +78,4 @@ def main(boxes_path, png_path, width=900):
 
 
 if __name__ == "__main__":
-    main(sys.argv[1], sys.argv[2], *(int(value) for value in sys.argv[3:4]))
+    main(sys.argv[1], sys.argv[2], *(int(value) for value in sys.argv[3:4]), *sys.argv[4:8])

@@ -16,12 +16,12 @@ gds = "$results/6_final.gds"
 
 # The 1.1 layout is the start. Its ports, pins and outline stay, and no placed cell moves or goes.
 # Logic, netlist, clock tree and base layers change: the function changes, the new flip-flops are clock
-# sinks, and there are no spare cells, so the new cells take sites and layers of their own.
+# sinks, and there are no spare cells, so the new cells take sites and layers of their own. The fill that
+# gives way to them is not counted as a change (run r31), so it needs no exception.
 [frozen]
 start = "$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER*", "DECAP*"]
-reason = "fill and decap cells give way to the new cells and hold buffers and are put back in the gaps left"
+reason = "a functional ECO: new logic, new clock sinks and new cells on free sites; placed cells stay"
 
 # modes
 [[mode]]

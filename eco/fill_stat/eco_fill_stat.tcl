@@ -228,38 +228,27 @@ for {set step 0} {$step < 200} {incr step} {
   set anchor $next
 }
 
-# Free sites beside each target
-# Fill and decap cells give way only around the new cells, and the router's fill step puts them back in
-# whatever stays free. The window starts at two cell widths to each side and two rows up and down, and
-# doubles in width while the placer finds no room for every new cell.
+# Free sites
+# The fill and decap cells give way to the new cells and the router's fill step puts them back in the
+# gaps left, named by their site, so away from the new cells the fill comes back as it was. All of them
+# go, as in flow/eco.tcl: with part of the fill kept through the detailed placement, the database that the
+# later fill step wrote could not be read again (run r31, an assertion in odb's reader).
 set core [$block getCoreArea]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set fill_rows [dict create]
+set removed 0
 foreach inst [$block getInsts] {
   if {[string match "FILLER_*" [$inst getName]]} {
-    dict lappend fill_rows [expr {[[$inst getBBox] yMin] / $row_height}] $inst
+    odb::dbInst_destroy $inst
+    incr removed
   }
 }
-set removed 0
-proc clear_fill {x y half_width} {
-  upvar fill_rows fill_rows removed removed row_height row_height
-  set row [expr {$y / $row_height}]
-  for {set other [expr {$row - 2}]} {$other <= $row + 2} {incr other} {
-    if {![dict exists $fill_rows $other]} {
-      continue
-    }
-    set kept {}
-    foreach fill [dict get $fill_rows $other] {
-      set box [$fill getBBox]
-      if {[$box xMax] > $x - $half_width && [$box xMin] < $x + $half_width} {
-        odb::dbInst_destroy $fill
-        incr removed
-      } else {
-        lappend kept $fill
-      }
-    }
-    dict set fill_rows $other $kept
-  }
+foreach inst $new_cells {
+  lassign [dict get $anchor [$inst getName]] x y
+  set width [[$inst getMaster] getWidth]
+  set x [expr {max([$core xMin] + 2 * $width, min([$core xMax] - 2 * $width, int($x)))}]
+  set y [expr {max([$core yMin] + $row_height, min([$core yMax] - $row_height, int($y)))}]
+  $inst setLocation [expr {int($x - $width / 2)}] [expr {int($y - $row_height / 2)}]
+  $inst setPlacementStatus PLACED
 }
 
 set locked {}
@@ -272,22 +261,8 @@ foreach inst [$block getInsts] {
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-for {set widths 2} {$widths <= 32} {set widths [expr {2 * $widths}]} {
-  foreach inst $new_cells {
-    lassign [dict get $anchor [$inst getName]] x y
-    set width [[$inst getMaster] getWidth]
-    set x [expr {max([$core xMin] + 2 * $width, min([$core xMax] - 2 * $width, int($x)))}]
-    set y [expr {max([$core yMin] + $row_height, min([$core yMax] - $row_height, int($y)))}]
-    $inst setLocation [expr {int($x - $width / 2)}] [expr {int($y - $row_height / 2)}]
-    $inst setPlacementStatus PLACED
-    clear_fill $x $y [expr {$widths * $width + 2 * $dbu}]
-  }
-  if {![catch {detailed_placement}]} {
-    break
-  }
-  utl::info FLW 1322 "no room for every new cell with windows of $widths cell widths"
-}
-utl::info FLW 1306 "$removed fill and decap cells taken out around the new cells"
+detailed_placement
+utl::info FLW 1306 "$removed fill and decap cells taken out"
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }

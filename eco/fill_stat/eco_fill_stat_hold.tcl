@@ -1,13 +1,9 @@
 # Hold repair of the FILLSTAT ECO in one mode, on the database that eco/fill_stat/eco_fill_stat.tcl placed
 # or, from the second round on, on the last round's layout
-# This is flow/eco_hold.tcl with three changes, so that no cell of the 1.1 layout moves or changes size:
+# This is flow/eco_hold.tcl with two changes, so that no cell of the 1.1 layout moves or changes size:
 # setup is repaired in a session of its own ahead of func's hold session (FILL_STAT_SETUP=1), by resizing
-# the ECO's own cells only (the 1.1 cells, listed in FILL_STAT_START_CELLS, are held); the session stops on
-# any other resized cell; and fill gives way only around new and resized cells. The worst paths of each
-# side are reported before the repair.
-# The setup session must end in a database of its own: with the resizing and the hold repair in one
-# session, the database that the session wrote could not be read again (an assertion on a master's pin in
-# odb's reader).
+# the ECO's own cells only (the 1.1 cells, listed in FILL_STAT_START_CELLS, are held), and the session stops
+# on any other resized cell. The worst paths of each side are reported before the repair.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 set mode $::env(ECO_HOLD_MODE)
@@ -23,6 +19,14 @@ read_db $::env(ECO_HOLD_DATABASE)
 set block [ord::get_db_block]
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Fillers and decaps of a routed round make room for the hold buffers.
+remove_fillers
+foreach inst [$block getInsts] {
+  if {[string match "DECAP*" [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
 
 
 # The mode's clocks and case analysis alone
@@ -218,41 +222,6 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 986 "eco $mode after repair: hold [eco_worst min] ps, setup [eco_worst max] ps (SS / TT / FF),\
   [expr {[eco_hold_buffers $block] - $hold_buffers}] hold buffers added, $resized cells resized"
-
-# Fill and decap cells give way around each new buffer, two rows up and down and two widths to each side.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set dbu [$block getDbUnitsPerMicron]
-set fill_rows [dict create]
-foreach inst [$block getInsts] {
-  if {[string match "FILLER_*" [$inst getName]]} {
-    dict lappend fill_rows [expr {[[$inst getBBox] yMin] / $row_height}] $inst
-  }
-}
-set removed 0
-foreach inst $moving {
-  set box [$inst getBBox]
-  set width [expr {[$box xMax] - [$box xMin]}]
-  set left [expr {[$box xMin] - 2 * $width - 2 * $dbu}]
-  set right [expr {[$box xMax] + 2 * $width + 2 * $dbu}]
-  set row [expr {[$box yMin] / $row_height}]
-  for {set other [expr {$row - 2}]} {$other <= $row + 2} {incr other} {
-    if {![dict exists $fill_rows $other]} {
-      continue
-    }
-    set kept {}
-    foreach fill [dict get $fill_rows $other] {
-      set fill_box [$fill getBBox]
-      if {[$fill_box xMax] > $left && [$fill_box xMin] < $right} {
-        odb::dbInst_destroy $fill
-        incr removed
-      } else {
-        lappend kept $fill
-      }
-    }
-    dict set fill_rows $other $kept
-  }
-}
-utl::info FLW 1320 "$removed fill and decap cells taken out around [llength $moving] new and resized cells"
 
 # Only new cells are legalized, as in flow/eco.tcl.
 set locked {}
