@@ -89,7 +89,7 @@ r30e  c3f4a03   2       ECO on r30 (clock  +41.1     0.0         +7.6    n/a    
                         round), sign-off
                         OPEN (rtl);
                         release 1.1
-r31   ae117c5+  2       FILLSTAT ECO on    +38.6     0.0         -12.4   n/a       0      24,240
+r31   79a81b7   2       FILLSTAT ECO on    +38.6     0.0         -12.4   n/a       0      24,240
                         r30e, round 1
                         routed; trial
                         sign-off
@@ -97,6 +97,6 @@ r31   ae117c5+  2       FILLSTAT ECO on    +38.6     0.0         -12.4   n/a    
 
 From r10 on the figures are sign-off's, on extracted parasitics; before that they are the flow's own view.
 r31's are the ECO round's own timing of its extraction (``scripts/eco_rounds.py``), and its commit is the
-one that lands its record, whose ECO scripts it ran.
+one that landed its record, whose ECO scripts are those it ran.
 
 Each run in the table has a short record beside it, named after the run.
