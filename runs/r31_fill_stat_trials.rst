@@ -189,13 +189,21 @@ results=build/flow/results/asap7/tenon_cwf/fill_stat_1 --out build/signoff/fill_
            fail hold/func/FF: -0.012445 ns (at least 0), u_fill_stat.fill_stat[0]$_SDFFE_PP0P_/QN to
              u_fill_ctrl.copy_write_enable[0]$_SDFF_PP0_/SI; 5 of 21232 endpoints miss, by 0.02974 ns in all
    PASS  gatesim      24 of 24 items passed, 300 s
+   PASS  clocks       18 of 18 items passed, 676 s
+   ERROR goals        4 of 7 items passed, 0 s
+           error bench_tile_cycles: this run measured no figure bench_tile_cycles; ...
+   figures: period_ns=1 setup_slack_ns=0.039836 hold_slack_ns=-0.012445
 
 Ports, pins, pin order, outline and placement held: no 1.1 cell moved or went. The frozen check does not
 count the fill that gave way, so the exception for fill matched nothing and failed, and it is gone from the
 configuration. Equivalence holds against the patched synthesis, merged twins included. The rtl check fails
 as it does on 1.1's layouts, at cycle 0 in the registers that read the center-luma clones, so its ``tool:``
-row carries over to the ECO's configuration. Slack misses hold only, at the links above, and setup is met
-in every mode. The clocks and goals checks had not reported when this record was written.
+row carries over to the ECO's configuration. Slack misses hold only, at the links above. Func setup at SS is
++39.84 ps, 1.29 ps under r30e's +41.13 ps and within the 5 ps that the release allows. The clocks check
+passes (clock slew 32.4 ps at TT, port skew 27.7 ps). The ECO's four goals pass:
+216 cells added (206 and 10 hold buffers, against at most 295), none removed or moved, and 419 nets rerouted
+(at most 450). The three goals of the limits file (tile cycles, die area, aspect) read figures of checks that
+a run with ``--only`` leaves out, so they could not be judged here.
 
 Own checks on round 1's layout: ``make own-floorplan`` passes (chains 1,286, 1,285, 1,285, 1,285, 1,285,
 1,286, 1,285, 1,285), ``make own-scan`` passes with the new chain file (8 chains, 2,588 shift cycles), and
@@ -229,6 +237,5 @@ What stays open
   the ECO does not touch, and the second attempt costs about 20 minutes more.
 * Fill goes and comes back whole, against the plan's fill taken out only around the new cells, because of
   the unreadable database above. The frozen check shows no change to the 1.1 cells either way.
-* Sign-off's clocks and goals checks on the trial's layout, the full sign-off of the ECO's configuration,
-  ``--release`` and the hand-off were not run: they belong to the release run, which a later session runs
+* The full sign-off of the ECO's configuration, ``--release`` and the hand-off were not run: they belong to the release run, which a later session runs
   from a clean clone whose build starts from the checked 1.1 layout (``make signoff-fill-stat``).
