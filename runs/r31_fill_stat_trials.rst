@@ -173,6 +173,23 @@ channel between bank pairs 0 and 1, where the lanes' output registers and the pa
 the read path's cells sit west of them, on the way to the hold register in the configuration unit. The copy of the
 reset's test-mode multiplexer stands at the north edge by the reset synchronizer.
 
+Round 2
+-------
+
+Round 2's func session, on round 1's extraction, repaired the links with seven hold buffers::
+
+   [INFO FLW-0986] eco func after repair: hold 28.54 / 14.67 / 8.0 ps, setup 38.61 / 173.77 / 248.6 ps
+     (SS / TT / FF), 7 hold buffers added, 0 cells resized
+
+but the incremental global route that follows the legalization stopped::
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+and ``make eco-fill-stat`` stopped with it. The hold sessions now let that route finish with congestion
+(``-allow_congestion``), since the detailed router that follows clears a few full edges and its markers
+judge the round, and round 2 was run again by hand from round 1's layout, with the commands of the make
+target.
+
 Sign-off on round 1's layout
 ----------------------------
 
@@ -231,8 +248,8 @@ hold buffers                1,801                            1,811
 What stays open
 ---------------
 
-* Round 1 misses hold at five scan links (-12.44 ps at FF). Round 2, a hold round on round 1's extraction,
-  was running when this record was written.
+* Round 1 misses hold at five scan links (-12.44 ps at FF). Round 2, run again by hand after the stop
+  above, was running when this record was written.
 * The route's first attempt stops on DRT-1231 at ``u_cfg_core.warp_col_limit[6]``'s scan input, a net that
   the ECO does not touch, and the second attempt costs about 20 minutes more.
 * Fill goes and comes back whole, against the plan's fill taken out only around the new cells, because of
