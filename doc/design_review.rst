@@ -534,7 +534,8 @@ Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwis
      - The ECO's rounds repair hold from their own timing of the new layout, at the ECO's 8 ps margin, in
        every mode, and the trials run sign-off's slack and clocks checks.
      - run r31: its first round's own timing on the extraction found hold -12.44 ps at FF at five scan links
-       and started a second round; sign-off's slack check on the first round names the same links
+       and started a second round, and sign-off's slack check on the first round names the same links; the
+       second round's repair sessions read those links as met and left them (open, run record r31)
    * - R55
      - The start's SHA-1 had nothing to compare against: run record r30 gives only an eight-digit hash of
        ``3_place.odb``, so a check against r30's SHA-1s fails on every start or checks nothing.

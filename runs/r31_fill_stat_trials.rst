@@ -26,8 +26,9 @@ eco-fill-stat`` checks the start against ``eco/fill_stat/start.sha1`` before any
 The patched synthesis
 ---------------------
 
-``make fill-stat-synth`` took 4 minutes. The patched netlist has the 1.1 registers and 35 new ones, and
-49,080 cell instances against 48,838 in 1.1's (both counted in the netlists). ``eco/fill_stat/added_logic.py`` found::
+``make fill-stat-synth`` took 4 minutes. The patched netlist has the 1.1 registers and 35 new ones, and 49,080
+cell instances against 48,838 in 1.1's (both counted in the netlists). ``eco/fill_stat/added_logic.py``
+found::
 
    added_logic: 35 registers, 146 cone cells, 25 read path cells, 206 cells in all, 195 new nets, sources:
      port out_ready, port rst_n, port test_mode, qn g_lane[0].u_fill_lane.buffer_stage[8]$_DFF_P_, ...
@@ -60,8 +61,8 @@ while they were written. Each change below went into the next session:
 
   The hold repair only adds buffers, so the 1.1 cells are held only while the new cells are resized for
   setup, and a session stops on any 1.1 cell that changes size.
-* Resizing the new cells for setup to a margin of 45 ps (four to eight cells, mostly by a lower threshold voltage) took the
-  estimate from -63.8 to +38.2 ps at SS.
+* Resizing the new cells for setup to a margin of 45 ps (four to eight cells, mostly by a lower threshold
+  voltage) took the estimate from -63.8 to +38.2 ps at SS.
 
 Attempt a
 ---------
@@ -136,10 +137,10 @@ The edit session::
 Chains 0 and 5 took 5 and 6 new flops, the others 4 each, each in one run between two neighbouring flops of
 the fill side, such as chain 6 between ``g_lane[1].u_fill_lane.center_stage[0][247]`` and
 ``u_fill_ctrl.copy_write_enable[0]``. The new flops' leaves arrive at 320.0 to 336.4 ps at SS. The setup
-session resized new cells (``Resized 4 instances: 1 up, 0 up match, 0 down, 3 VT``) and took the estimate of func setup
-at SS from -37.54 to +38.22 ps; the hold sessions added 10 hold buffers in func and none in the test modes.
-The first route attempt stopped on DRT-1231 at the same pin as in attempt b, the second routed clean (0
-markers), and the final report wrote a database that reads back.
+session resized new cells (``Resized 4 instances: 1 up, 0 up match, 0 down, 3 VT``) and took the estimate of
+func setup at SS from -37.54 to +38.22 ps; the hold sessions added 10 hold buffers in func and none in the
+test modes. The first route attempt stopped on DRT-1231 at the same pin as in attempt b, the second routed
+clean (0 markers), and the final report wrote a database that reads back.
 
 Timed on its own extraction, against the start's round-0 figures (``scripts/eco_rounds.py``)::
 
@@ -170,8 +171,8 @@ a hold round on round 1's extraction, followed.
 The picture shows round 1's layout from x = 20 to 120 um and y = 40 to 90 um (``scripts/layout_picture.py``
 with a window), with the new cells in black. They sit at the south edge of the bank row, in and under the
 channel between bank pairs 0 and 1, where the lanes' output registers and the path from out_ready meet, and
-the read path's cells sit west of them, on the way to the hold register in the configuration unit. The copy of the
-reset's test-mode multiplexer stands at the north edge by the reset synchronizer.
+the read path's cells sit west of them, on the way to the hold register in the configuration unit. The copy of
+the reset's test-mode multiplexer stands at the north edge by the reset synchronizer.
 
 Round 2
 -------
@@ -188,7 +189,26 @@ but the incremental global route that follows the legalization stopped::
 and ``make eco-fill-stat`` stopped with it. The hold sessions now let that route finish with congestion
 (``-allow_congestion``), since the detailed router that follows clears a few full edges and its markers
 judge the round, and round 2 was run again by hand from round 1's layout, with the commands of the make
-target.
+target::
+
+   fill_stat round 2 (by hand): hold func took 253 s
+   fill_stat round 2 (by hand): hold capture took 248 s
+   fill_stat round 2 (by hand): hold shift took 324 s
+   fill_stat round 2 (by hand): route attempt 1 took 1058 s
+   fill_stat round 2 (by hand): final report took 214 s
+
+The route ended congested in func's session (GRT-0115, now a warning), and the detailed route routed clean at
+the first attempt (0 markers). The round added 8 hold buffers (7 in func, 1 in capture), but none on the five
+links, and its own timing reads them as before::
+
+   eco rounds: fill_stat_2 func: hold 10.18 / -3.93 / -12.44 ps, setup 38.47 / 173.94 / 249.03 ps (SS / TT / FF)
+   eco rounds: fill_stat_2: clock power 10.6628 mW against 10.70 mW
+   eco rounds: best 1: fill_stat_2 does not raise the worst hold (-12.44 ps after -12.44 ps)
+
+The sessions did not see the links as they are. Func's session read -12.44 ps at FF before its repair and
+8.0 ps after it, with its buffers on 1.1 paths of the configuration unit, and the shift session read 8.13 ps
+at FF before any repair, where the round's own timing reads -12.44 ps in shift. The cause of the difference
+between the two views was not found in this session.
 
 Sign-off on round 1's layout
 ----------------------------
@@ -248,11 +268,14 @@ hold buffers                1,801                            1,811
 What stays open
 ---------------
 
-* Round 1 misses hold at five scan links (-12.44 ps at FF). Round 2, run again by hand after the stop
-  above, was running when this record was written.
-* The route's first attempt stops on DRT-1231 at ``u_cfg_core.warp_col_limit[6]``'s scan input, a net that
-  the ECO does not touch, and the second attempt costs about 20 minutes more.
-* Fill goes and comes back whole, against the plan's fill taken out only around the new cells, because of
-  the unreadable database above. The frozen check shows no change to the 1.1 cells either way.
-* The full sign-off of the ECO's configuration, ``--release`` and the hand-off were not run: they belong to the release run, which a later session runs
-  from a clean clone whose build starts from the checked 1.1 layout (``make signoff-fill-stat``).
+* Hold misses at five scan links (-12.44 ps at FF) after both rounds: the hold sessions read those links 20 ps
+  better than the round's own timing does, and round 2 repaired other paths. The next step is to compare the
+  two sessions' view of ``u_fill_stat.fill_stat[0]``'s clock leaf and link, or to buffer the links named by
+  the round's own timing (``insert_buffer -load_pins``), before the release run.
+* The route's first attempt stops on DRT-1231 at ``u_cfg_core.warp_col_limit[6]``'s scan input, a net that the
+  ECO does not touch, and the second attempt costs about 20 minutes more.
+* Fill goes and comes back whole, against the plan's fill taken out only around the new cells, because of the
+  unreadable database above. The frozen check shows no change to the 1.1 cells either way.
+* The full sign-off of the ECO's configuration, ``--release`` and the hand-off were not run: they belong to
+  the release run, which a later session runs from a clean clone whose build starts from the checked 1.1
+  layout (``make signoff-fill-stat``).
