@@ -90,9 +90,11 @@ r30e  c3f4a03   2       ECO on r30 (clock  +41.1     0.0         +7.6    n/a    
                         OPEN (rtl);
                         release 1.1
 r31   79a81b7   2       FILLSTAT ECO on    +38.6     0.0         -12.4   n/a       0      24,240
-                        r30e, round 1
-                        routed; trial
-                        sign-off
+                        r30e, 2 rounds
+                        routed (round 2
+                        by hand); trial
+                        sign-off of
+                        round 1
 ====  ========  ======  =================  ========  ==========  ======  ========  =====  ============
 
 From r10 on the figures are sign-off's, on extracted parasitics; before that they are the flow's own view.
