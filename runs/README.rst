@@ -99,6 +99,7 @@ r31   79a81b7   2       FILLSTAT ECO on    +38.6     0.0         -12.4   n/a    
 
 From r10 on the figures are sign-off's, on extracted parasitics; before that they are the flow's own view.
 r31's are the ECO round's own timing of its extraction (``scripts/eco_rounds.py``), and its commit is the
-one that landed its record, whose ECO scripts are those it ran.
+one that landed its record, whose ECO scripts its first round ran; its second round ran the hold sessions of
+commit cd4c77b.
 
 Each run in the table has a short record beside it, named after the run.
