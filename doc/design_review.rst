@@ -36,11 +36,13 @@ Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwis
      - high
      - A posted-write queue of 8 entries per bank with forwarding and merging, draining into any free
        cycle of its bank, so no fixed read-to-write distance is needed. The depth comes from the cycle model
-       of the warp side, and the specification states the steepest slope at full rate (3 pixels per column
-       for a plane, 0.5 where the slope reverses).
+       of the warp side, and the specification states the scenes that run at full rate and those with every
+       row alike that do not (a plane falling exactly 3 pixels per column, zig-zags of 0.5 and 1 pixel per
+       column), with their tile periods.
      - workload (FIGURE tile_cycles, noisy and sloped disparity), warp_cases (a read and an older write to
        different words of one bank, runs of pixels on one word), stalls (two seeds), the warp side's unit
-       bench (forwarding checked inside the unit, since the ports cannot see which copy was used)
+       bench (forwarding checked inside the unit, since the ports cannot see which copy was used), run
+       record r33 (the scenes with every row alike, at the ports)
    * - R2
      - Geometry was taken at the warp's tile start and the fill parameters about 1,536 cycles later, so a
        register write in between split a tile. A weight table takes at least six writes, so a snapshot could

@@ -389,7 +389,9 @@ a beat without a flag where a tile should start    once for the run of beats dro
 a flagged luma beat during the load                once
 a flagged color beat in mid-tile                   once
 a tile number mismatch                             once, with the beats or the luma tile dropped for it,
-                                                   until the next match
+                                                   until the next match. Luma beats without a flag after a
+                                                   luma tile dropped for it count as a beat without a flag
+                                                   where a tile should start
 =================================================  ==========================================================
 
 Two events in one cycle both count. Nothing counts from a core reset until the first match after it, so the
@@ -429,12 +431,19 @@ land, the hand-over takes longer (9 cycles instead of 4 when the last beat lands
 grows by the same amount. The 512 beats of the last pass leave on 512 consecutive cycles, so the first output
 beat transfers at T(P) - 511.
 
+These figures are for two lanes. At one lane T(P) = 1,024 P + 85, with the same 5 more cycles when the tile's
+last color beats land, and the last pass's beats leave on every other cycle, so the first output beat
+transfers at T(P) - 1,022.
+
 Throughput
 ----------
 
 With both inputs always valid and out_ready always 1, tiles of three passes follow each other every 1,536
-cycles in steady state, and the output carries 512 beats every 1,536 cycles. With one or two passes the warp
-side sets the rate, at least 1,280 cycles a tile (256 luma and 1,024 color beats).
+cycles in steady state while the warp side takes at most 1,536 cycles a tile, and the output then carries 512
+beats every 1,536 cycles. *Tenon-CWF specification*, section Warp side, gives the scenes for which the warp
+side takes longer and the periods that follow. At two lanes, with one or two passes, the warp side sets the
+rate, at least 1,280 cycles a tile (256 luma and 1,024 color beats). At one lane tiles of three passes follow
+each other every 3,072 cycles.
 
 
 Register port
@@ -452,7 +461,8 @@ synchronizer. The core performs the access once, and its acknowledge returns thr
 The write has landed in the core before reg_ack rises.
 
 =========================================  ====================  ====================
-step, counted in reg_clk edges             func                  capture
+step, in reg_clk edges, counting the edge  func                  capture
+that samples reg_req as the first
 =========================================  ====================  ====================
 edge that samples reg_req high to reg_ack  4 (5 right after      7
 high                                       a register reset)
@@ -460,8 +470,10 @@ edge that samples reg_req low to the port  3                     6
 idle again
 =========================================  ====================  ====================
 
-In func mode these hold for clk at 1.0 GHz and reg_clk at 100 MHz. reg_rdata changes only when a read is
-acknowledged, and after a write it keeps the last value read. Writes have no side effect beyond storing the
+In func mode these hold for clk at 1.0 GHz and reg_clk at 100 MHz, and reg_clk may stop between transfers.
+The core goes on with its tiles meanwhile, and the port works again when the clock returns. reg_rdata changes
+only when a read is acknowledged, or when a register-port reset cuts a read short (see Register port reset
+alone), and after a write it keeps the last value read. Writes have no side effect beyond storing the
 value, so a write performed twice leaves the same state.
 
 Register map
@@ -529,9 +541,12 @@ Reads of PASSES, NEUTRAL, GEOMETRY and WEIGHT0 to WEIGHT7 return the programmed 
 written. The rules for 0 and for values out of range apply when COMMIT copies the set, so PASSES reads 0 after
 a write of 0, and GEOMETRY reads 0x1F7F after a write of all ones. COMMIT looks only at bit 0. The reset
 weight table is 32, 31, ..., 1 for entries 0 to 31 (WEIGHT0 resets to 0x1D1E1F20). The warp side is busy from
-the acceptance of a tile's first luma beat until the fill side takes the tile. The fill side is busy from the
-cycle in which it takes a tile until the last beat of its last tile has been accepted at the port. A read of
-STATUS reports the busy bits of the cycle in which the core performs it.
+the acceptance of a tile's first luma beat until the fill side takes the tile, or until a tile dropped or
+aborted has left the warp side. A luma tile dropped for a mismatch with the color stream ahead clears the bit
+at once. A loaded tile that waits while color beats are dropped as behind keeps it, and an aborted tile keeps
+it until the warp unit is idle. The fill side is busy from the cycle in which it takes a tile until the last
+beat of its last tile has been accepted at the port. A read of STATUS reports the busy bits of the cycle in
+which the core performs it.
 
 FILLSTAT (new in 1.2) tells the camera firmware how much of a tile the fill could not reach, and so how many
 passes to program and when a scene's occlusion is too large. It counts the pixels of the last tile sent that
@@ -571,8 +586,8 @@ Resets
 ======
 
 rst_n resets the core and reg_rst_n the register port. Both are synchronized inside the block, on assertion
-and on release, so every port output changes only at a rising edge of its clock. Each reset input must be held
-low for its minimum length while its clock runs.
+and on release, so in func mode every port output changes only at a rising edge of its clock. Each reset input
+must be held low for its minimum length while its clock runs.
 
 ==========  ================  ==============================================================================
 reset       minimum length    reason
@@ -621,7 +636,8 @@ STATUS are not touched. A transfer that the reset cuts short is performed by the
 at all, because the request is held in registers that the reset does not clear. The port takes a new request
 from the second reg_clk edge after its reset ends, and once it sees the core's acknowledge of the old request
 low. A reg_req that the master still holds high after the reset starts a new transfer, which performs the
-access again and leaves the same state.
+access again and leaves the same state. A read that the reset cuts short may still load reg_rdata, at the edge
+at which the reset takes effect, while reg_ack is 0.
 
 Both resets
 -----------
@@ -635,4 +651,5 @@ Test modes
 
 In shift (test_mode = 1, scan_en = 1) and capture (test_mode = 1, scan_en = 0) clk runs at 100 MHz and also
 clocks the register-port domain, and both reset synchronizers are bypassed so that rst_n and reg_rst_n act at
-the next edge. In func mode test_mode and scan_en must be 0.
+the next edge. In test mode pix_ready, luma_ready, out_valid and reg_ack fall as soon as their reset input
+falls. In func mode test_mode and scan_en must be 0.

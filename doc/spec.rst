@@ -89,7 +89,9 @@ its losing branch.
 
 We sized the queue with the project's cycle model of the warp side, which runs the RTL's schedule cycle by
 cycle. It counts a tile from its first luma beat to the next tile's first luma beat, with both sources always
-valid. The table gives the worst tile over six seeds.
+valid. The table gives the worst tile over six seeds. In its plane scenes every row has a centre column of its
+own, drawn at random, and in its zig-zag scenes every row has a phase of its own, so the rows do not all stall
+on the same banks.
 
 ====================================================  =========  =========  =========
 disparity                                             depth 4    depth 8    depth 12
@@ -105,10 +107,32 @@ uniform random                                        1,440      1,368      1,36
 ====================================================  =========  =========  =========
 
 At a depth of 8 the warp side stays at least 5% under the fill's 1,536 cycles for constant and noisy
-disparity, occlusion steps, random disparity, and plane slopes up to 3 pixels per column either way. That is
-the steepest slope at full rate. Where the slope reverses (ridges and valleys over the whole tile) the limit
-is 0.5 pixel per column, since a tile of 1-pixel zig-zag takes 1,558 cycles. The queues hold
-4 x 8 x 46 flops. The sustained workload's scenes give 1,293 to 1,313 cycles a tile on the warp side.
+disparity, occlusion steps and random disparity, and for the plane and zig-zag scenes of the table up to 3 and
+0.5 pixels per column. With every row of the tile alike, planes rising up to 3 pixels per column take at most
+1,448 cycles and planes falling up to 2.9 at most 1,444 (centres tried at every fourth column). Some scenes
+with every row alike take longer than 1,536 cycles:
+
+========================================  =================================  =========  ============
+scene, every row alike                    d in quarter pixels, column s      warp side  three passes
+========================================  =================================  =========  ============
+plane falling 3 pixels per column         128 - 12 (s - 64)                  1,540      1,568
+0.5-pixel zig-zag, half-period 2          102, 104, 106, 104, 102, ...       1,556      1,568
+1-pixel zig-zag, half-period 2            100, 104, 108, 104, 100, ...       1,556      1,568
+1-pixel zig-zag, half-period 32           100 up to 228 and back             1,668      1,668
+1-pixel zig-zag, half-period 42           170 down to 2 and back             1,748      1,748
+========================================  =================================  =========  ============
+
+In the falling plane every landing pixel of a row lands four columns after the one before it, and so on one
+bank. In the 0.5-pixel zig-zag two pixels of successive beats land on one word, and every pixel reads its
+bank, so one bank needs three slots in two cycles. The 1-pixel zig-zag takes longer at longer
+half-periods, and 1,748 cycles is the worst tile found. Once the warp side takes longer than 1,536 cycles the
+fill side can no longer read the next tile's first row during its last row, so three-pass tiles follow each
+other every 1,568 cycles or every warp-side tile, whichever is longer. Even 1,748 cycles is well inside the
+2,057 cycles a tile that 4K at 60 frames allows. The warp-side figures are the cycle model's and the
+testbench's alike, and the three-pass figures are the testbench's (run record r33).
+
+The queues hold 4 x 8 x 46 flops. The sustained workload's scenes give 1,293 to 1,313 cycles a tile on the
+warp side.
 
 Fill engine
 -----------
@@ -264,9 +288,10 @@ Throughput
 At two lanes a pass takes 512 cycles, and a tile of three passes 3 x 512 = 1,536 cycles in steady state. That
 is 1,024 pixels in 1,536 ns, or 0.667 Gpixel/s at 1 GHz, against 0.498 Gpixel/s for 4K at 60 frames (3840 x
 2160 x 60). The warp side needs 256 luma beats and 1,024 color beats, 1,280 cycles, plus the stalls of the
-write queues, the drain and 4 cycles of hand-over. It must stay below 1,536 for noisy and sloped disparity as
-well as constant, so that the fill engine sets the rate. The testbench's sustained workload prints ``FIGURE
-tile_cycles N``, the steady-state cycles per tile at three passes, and the sign-off goal is at most 1,550.
+write queues, the drain and 4 cycles of hand-over. The period of 1,536 cycles holds while the warp side takes
+at most 1,536 cycles a tile. Section Warp side gives the scenes for which it does, and those for which it
+takes longer with the periods that follow. The testbench's sustained workload prints ``FIGURE tile_cycles N``,
+the steady-state cycles per tile at three passes, and the sign-off goal is at most 1,550.
 
 The size parameter is ``FILL_LANES`` (1 or 2, 2 in the delivered block). One lane uses every other read slot
 and doubles the pass to 1,024 cycles, which gives 0.333 Gpixel/s, enough for 4K at 30 frames.
@@ -307,9 +332,10 @@ that synchronize both the assertion and the release, and leaves as an active-hig
 tester drives the reset directly. No flop in the block has an asynchronous reset, since no ASAP7 scan flop has
 one. Control state has a synchronous reset and the datapath has none.
 
-pix_ready, luma_ready and out_valid are gated by core_reset, and reg_ack by reg_reset. They fall at the clock
-edge where the synchronized reset rises, two or three edges after the reset input falls, so every port output
-changes only at a clock edge.
+pix_ready, luma_ready and out_valid are gated by core_reset, and reg_ack by reg_reset. In func mode they fall
+at the clock edge where the synchronized reset rises, two or three edges after the reset input falls, so every
+port output changes only at a clock edge. In test mode, with the synchronizer bypassed, they fall as soon as
+their reset input falls.
 
 The minimum length of each reset covers the synchronizer, the open clock gates and the handshake that the
 reset must clear. The lengths and their derivation are given in *Tenon-CWF interface*, section Resets.
