@@ -104,6 +104,12 @@ r32   9c6150a   2       release run of     +38.7     0.0         +8.0    n/a    
                         rounds), sign-off
                         FAIL (electrical,
                         goals); not cut
+r33   aa11552   1, 2    warp-side scenes,  n/a       n/a         n/a     n/a       n/a    n/a
+                        cycle model and
+                        bench, no layout
+r34   aa11552   2       synthesis, size    n/a       n/a         n/a     n/a       n/a    n/a
+                        check of 1.1 and
+                        1.2
 ====  ========  ======  =================  ========  ==========  ======  ========  =====  ============
 
 From r10 on the figures are sign-off's, on extracted parasitics; before that they are the flow's own view.
