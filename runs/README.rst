@@ -110,6 +110,8 @@ r33   aa11552   1, 2    warp-side scenes,  n/a       n/a         n/a     n/a    
 r34   aa11552   2       synthesis, size    n/a       n/a         n/a     n/a       n/a    n/a
                         check of 1.1 and
                         1.2
+r35   c99b09b   2       detailed place,    n/a       n/a         n/a     n/a       n/a    24,240
+                        rtl check only
 ====  ========  ======  =================  ========  ==========  ======  ========  =====  ============
 
 From r10 on the figures are sign-off's, on extracted parasitics; before that they are the flow's own view.
