@@ -108,9 +108,9 @@ uniform random                                        1,440      1,368      1,36
 
 At a depth of 8 the warp side stays at least 5% under the fill's 1,536 cycles for constant and noisy
 disparity, occlusion steps and random disparity, and for the table's planes up to 3 pixels per column and its
-zig-zags up to 0.5 (its 1-pixel zig-zag takes 1,558 cycles). With every row of the tile alike, planes rising up to 3 pixels per column take at most
-1,448 cycles and planes falling up to 2.9 at most 1,444 (centres tried at every fourth column). Some scenes
-with every row alike take longer than 1,536 cycles:
+zig-zags up to 0.5 (its 1-pixel zig-zag takes 1,558 cycles). With every row of the tile alike, planes rising
+up to 3 pixels per column take at most 1,448 cycles and planes falling up to 2.9 at most 1,444 (centres tried
+at every fourth column). Some scenes with every row alike take longer than 1,536 cycles:
 
 ========================================  =================================  =========  ============
 scene, every row alike                    d in quarter pixels, column s      warp side  three passes
