@@ -42,7 +42,7 @@ Tests are runs of the top-level testbench (``+test=NAME``) unless named otherwis
      - workload (FIGURE tile_cycles, noisy and sloped disparity), warp_cases (a read and an older write to
        different words of one bank, runs of pixels on one word), stalls (two seeds), the warp side's unit
        bench (forwarding checked inside the unit, since the ports cannot see which copy was used), run
-       record r33 (the scenes with every row alike, at the ports)
+       records r33 and r36 (the scenes with every row alike, at the ports)
    * - R2
      - Geometry was taken at the warp's tile start and the fill parameters about 1,536 cycles later, so a
        register write in between split a tile. A weight table takes at least six writes, so a snapshot could

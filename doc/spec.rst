@@ -120,16 +120,20 @@ plane falling 3 pixels per column         128 - 12 (s - 64)                  1,5
 1-pixel zig-zag, half-period 2            100, 104, 108, 104, 100, ...       1,556      1,568
 1-pixel zig-zag, half-period 32           100 up to 228 and back             1,668      1,668
 1-pixel zig-zag, half-period 42           170 down to 2 and back             1,748      1,748
+1-pixel zig-zag, half-period 63           252 down to 0 and back             1,933      1,933
 ========================================  =================================  =========  ============
 
 In the falling plane every landing pixel of a row lands four columns after the one before it, and so on one
 bank. In the 0.5-pixel zig-zag two pixels of successive beats land on one word, and every pixel reads its
-bank, so one bank needs three slots in two cycles. The 1-pixel zig-zag takes longer at longer
-half-periods, and 1,748 cycles is the worst tile found. Once the warp side takes longer than 1,536 cycles the
-fill side can no longer read the next tile's first row during its last row, so three-pass tiles follow each
-other every 1,568 cycles or every warp-side tile, whichever is longer. Even 1,748 cycles is well inside the
-2,057 cycles a tile that 4K at 60 frames allows. The warp-side figures are the cycle model's and the
-testbench's alike, and the three-pass figures are the testbench's (run record r33).
+bank, so one bank needs three slots in two cycles. The 1-pixel zig-zag takes longer at longer half-periods, up
+to 1,933 cycles at half-period 63. A 1-pixel zig-zag of half-period p swings 4p quarter pixels, so 63 is the
+longest half-period that fits the disparity range of 0 to 255. The cycle model finds no longer tile for any
+phase of half-periods 2 to 63 with the troughs at 0 to 3, nor for any phase and trough of half-periods 54 to
+63. Once the warp side takes longer than 1,536 cycles the fill side can no longer read the next tile's first
+row during its last row, so three-pass tiles follow each other every 1,568 cycles or every warp-side tile,
+whichever is longer. Even 1,933 cycles is well inside the 2,057 cycles a tile that 4K at 60 frames allows. The
+warp-side figures are the cycle model's and the testbench's alike, and the three-pass figures are the
+testbench's (run records r33 and r36).
 
 The queues hold 4 x 8 x 46 flops. The sustained workload's scenes give 1,293 to 1,313 cycles a tile on the
 warp side.

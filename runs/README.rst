@@ -112,6 +112,14 @@ r34   aa11552   2       synthesis, size    n/a       n/a         n/a     n/a    
                         1.2
 r35   c99b09b   2       detailed place,    n/a       n/a         n/a     n/a       n/a    24,240
                         rtl check only
+r36   3e33cee   1, 2    1-pixel zig-zags   n/a       n/a         n/a     n/a       n/a    n/a
+                        to half-period
+                        63, cycle model
+                        and bench, no
+                        layout
+r37   c99b09b   2       detailed place     n/a       n/a         n/a     n/a       n/a    24,240
+                        (r35's), rtl
+                        check only
 ====  ========  ======  =================  ========  ==========  ======  ========  =====  ============
 
 From r10 on the figures are sign-off's, on extracted parasitics; before that they are the flow's own view.
